@@ -429,7 +429,21 @@ if {$design eq "oot_subsector"} {
     check_side clk_core east $side [expr {$side + 50}]
     check_side clk_ctrl east $side [expr {$side + 50}]
     check_side axi_* north
-    check_side scan_* north 0 [expr {$die_width / 2}]
+    # Each partition's chains on the west edge level with that partition, the rest of scan on the north edge's west half
+    foreach inst $partitions {
+        regexp {u_subsector_([0-9]+)} [$inst getName] -> index
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set names {}
+        for {set bit [expr {8 * $index}]} {$bit < 8 * ($index + 1)} {incr bit} {
+            lappend names "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+        }
+        check_side $names west $y0 $y1
+    }
+    set names {scan_en scan_mode}
+    for {set bit 32} {$bit < 40} {incr bit} {
+        lappend names "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+    }
+    check_side $names north 0 [expr {$die_width / 2}]
 }
 
 # Trace the scan chains from scan_in to scan_out through buffers

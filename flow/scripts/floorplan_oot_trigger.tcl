@@ -161,18 +161,35 @@ foreach port [get_ports frame_*] {
 }
 set_io_pin_constraint -pin_names $frame_pins -region [format "right:%.2f-%.2f" [expr {$keepout + 60}] [expr {$die_height - 20}]]
 
-# Put AXI4-Lite on the north edge over the east strip, and scan on its west half
+# Put AXI4-Lite on the north edge over the east strip
 set axi_pins {}
 foreach port [get_ports axi_*] {
     lappend axi_pins [get_name $port]
 }
 set east_strip [expr {$west_channel + $partition_width + $bus_gap}]
 set_io_pin_constraint -pin_names $axi_pins -region [format "top:%.2f-%.2f" $east_strip [expr {$die_width - 20}]]
-set scan_pins {}
-foreach port [get_ports scan_*] {
-    lappend scan_pins [get_name $port]
+
+# Put each partition's chains on the west edge, level with its own scan pins. On the north edge's west half they would
+# sit over the north partition, whose obstruction covers every routing layer, and the other partitions' chains would
+# all crowd into the west channel to reach them.
+foreach inst $partitions {
+    set index [partition_index $inst]
+    set pins {}
+    for {set bit [expr {8 * $index}]} {$bit < 8 * ($index + 1)} {incr bit} {
+        lappend pins scan_in\[$bit\] scan_out\[$bit\]
+    }
+    lassign [pin_span $inst scan_*] y0 y1
+    set_io_pin_constraint -pin_names $pins -region [format "left:%.2f-%.2f" [expr {$y0 - 10}] [expr {$y1 + 10}]]
 }
-set_io_pin_constraint -pin_names $scan_pins -region [format "top:%.2f-%.2f" 20 [expr {$die_width / 2}]]
+
+# Put the test controls and the top's own chains on the north edge's west half, the controls at its west end above the
+# west channel, which takes them down to every partition, and the chains at its east end, nearest the top's logic
+set_io_pin_constraint -pin_names {scan_en scan_mode} -region "top:20.00-60.00"
+set own_chain_pins {}
+for {set bit 32} {$bit < 40} {incr bit} {
+    lappend own_chain_pins scan_in\[$bit\] scan_out\[$bit\]
+}
+set_io_pin_constraint -pin_names $own_chain_pins -region [format "top:%.2f-%.2f" [expr {$die_width / 2 - 200}] [expr {$die_width / 2}]]
 
 exclude_io_pin_region -region bottom:* -region [format "right:0-%.2f" $keepout]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
