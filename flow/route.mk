@@ -7,12 +7,14 @@ STAGE_COMMON = $(call SDC,$(1)) $(call SETTINGS,$(1)) flow/scripts/route_common.
 INPUTS_cts = $(BUILD)/$(1)/placed.odb $(call STAGE_COMMON,$(1)) flow/scripts/cts.tcl $(CELL_LISTS)
 INPUTS_route = $(BUILD)/$(1)/cts.odb $(call STAGE_COMMON,$(1)) flow/scripts/route.tcl $(PLATFORM_DIR)/fastroute.tcl \
   $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
-INPUTS_finish = $(BUILD)/$(1)/routed.odb $(call STAGE_COMMON,$(1)) flow/scripts/finish.tcl $(FLOW_HOME)/util/def2stream.py \
+INPUTS_eco = $(BUILD)/$(1)/routed.odb $(call STAGE_COMMON,$(1)) flow/scripts/eco.tcl $(PLATFORM_DIR)/fastroute.tcl \
+  $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
+INPUTS_finish = $(BUILD)/$(1)/eco.odb $(call STAGE_COMMON,$(1)) flow/scripts/finish.tcl $(FLOW_HOME)/util/def2stream.py \
   $(SETUP_DIR)/cells_fill.txt $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(if $(filter $(TOP),$(1)),$(BUILD)/$(PARTITION)/final.gds)
 INPUTS_views = $(BUILD)/$(1)/final.odb $(call STAGE_COMMON,$(1)) flow/scripts/views.tcl
 
-.PHONY: final views-$(PARTITION) $(foreach level,$(LEVELS),cts-$(level) route-$(level) finish-$(level))
+.PHONY: final views-$(PARTITION) $(foreach level,$(LEVELS),cts-$(level) route-$(level) eco-$(level) finish-$(level))
 
 # Check the cells of a stage's database against the role lists
 # $(1) level, $(2) database
@@ -32,7 +34,11 @@ route-$(1): cts-$(1)
 	$$(call run_stage,$(1),route,$(BUILD)/$(1)/routed.odb)
 	$$(call check_stage_cells,$(1),$(BUILD)/$(1)/routed.odb)
 
-finish-$(1): route-$(1)
+eco-$(1): route-$(1)
+	$$(call run_stage,$(1),eco,$(BUILD)/$(1)/eco.odb)
+	$$(call check_stage_cells,$(1),$(BUILD)/$(1)/eco.odb)
+
+finish-$(1): eco-$(1)
 	$$(call run_stage,$(1),finish,$(BUILD)/$(1)/final.odb)
 	$$(call check_stage_cells,$(1),$(BUILD)/$(1)/final.odb)
 endef

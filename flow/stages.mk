@@ -15,7 +15,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SKIP_SYNTH ?=
 
 # Stage inputs
-SETTINGS = flow/floorplan/stack.tcl flow/floorplan/$(1).tcl flow/scripts/common.tcl
+SETTINGS = flow/floorplan/stack.tcl flow/floorplan/$(1).tcl flow/scripts/common.tcl $(wildcard flow/setup/rc_$(1).tcl)
 MACROS_$(PARTITION) = $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(wildcard $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_*.lib)
 MACROS_$(TOP) = $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \

@@ -21,6 +21,14 @@ set scan_chains {clk_core {0 1 2 3 4 5 6} clk_link {7}}
 set scan_max_length 600
 set synchronizer_first_stage *first_stage*
 
+# Pre-route RC, fitted to this block's extraction (flow/scripts/fit_rc.tcl)
+set rc_file ""
+
 # Placement
 set place_density 0.62
+
+# Fixed setup margins of placement, clock tree and global route, set from the correlation of the stage estimates with
+# extraction on the routed partition (runs/rc_correlation.rst)
 set place_setup_margin 0.3
+set cts_setup_margin 0.2
+set grt_setup_margin 0.2

@@ -27,6 +27,16 @@ set scan_chains {clk_core {32 33 34 35 36 37} clk_ctrl {38} clk_link {39}}
 set scan_max_length 600
 set synchronizer_first_stage *first_stage*
 
+# Pre-route RC: the platform's, since the top has no fit of its own yet
+set rc_file ""
+
 # Placement
 set place_density 0.55
+
+# Fixed setup margins of placement, clock tree and global route
 set place_setup_margin 0.3
+set cts_setup_margin 0.2
+set grt_setup_margin 0.2
+
+# Route every net again after the global route stage's repairs, rather than incrementally
+set grt_full_reroute 1

@@ -15,7 +15,7 @@ load_stage placed
 set ::timing_views 1
 set ::scan_controls_free 1
 read_constraints $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_stage_rc
 estimate_parasitics -placement
 
 # Leave the source latency out, as the top times its own

@@ -256,6 +256,21 @@ proc check_supplies {} {
     puts "Supply pins: all connected"
 }
 
+# Pre-route wire RC: the level's own fit to its extraction where it has one, else the platform's
+proc set_stage_rc {} {
+    if {$::rc_file ne ""} {
+        set file $::flow_dir/setup/$::rc_file
+        if {![file exists $file]} {
+            utl::error FLW 8 "RC file $file is missing"
+        }
+        puts "Wire RC from $file"
+        source $file
+    } else {
+        puts "Wire RC from the platform"
+        source $::platform_dir/setRC.tcl
+    }
+}
+
 proc cell_area {} {
     set area 0.0
     foreach inst [[block] getInsts] {
@@ -273,4 +288,102 @@ proc row_area {} {
         set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
     }
     return $area
+}
+
+# Centre of an instance pin, in database units
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Point just outside a memory's pin edge, beyond its halo, for a cell of the given height, a number of rows out
+proc beside_pin {memory iterm height rows halo} {
+    lassign [pin_xy $iterm] x y
+    set box [$memory getBBox]
+    set halo [dbu $halo]
+    set row_height [dbu [microns $height]]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - $halo - ($rows + 1) * $row_height}]
+    } else {
+        set y [expr {[$box yMax] + $halo + $rows * $row_height}]
+    }
+    return [list $x $y]
+}
+
+# Move each memory's read register next to its data pins. Every B_DOUT bit goes into its own flip-flop with no logic
+# between, and the read access leaves only the margin of the floorplan guide for the wire between them.
+proc place_read_registers {memory_master halo} {
+    set moved 0
+    foreach memory [[block] getInsts] {
+        if {[[$memory getMaster] getName] ne $memory_master} continue
+        foreach iterm [$memory getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set flops {}
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "D" && [[$sink getInst] findITerm CLK] ne "NULL"} {
+                    lappend flops [$sink getInst]
+                }
+            }
+            if {[llength $flops] != 1} {
+                utl::error FLW 60 "[$memory getName]/[[$iterm getMTerm] getName] reaches [llength $flops] flip-flops, not one"
+            }
+            set flop [lindex $flops 0]
+            set master [$flop getMaster]
+            lassign [beside_pin $memory $iterm [$master getHeight] 0 $halo] x y
+            $flop setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $flop setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        utl::error FLW 61 "no read register found at any memory"
+    }
+    puts "Read registers placed at their memories' data pins: $moved"
+}
+
+# Drive each memory input from a buffer at its pin, so that the long wire from its register, and the delay cells that
+# hold repair later adds, stay on the logic side and the pin sees a short stub. Constant inputs keep their tie cells.
+proc buffer_memory_inputs {memory_master halo cell} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 62 "no $cell in the libraries"
+    }
+    set count 0
+    foreach memory [[block] getInsts] {
+        if {[[$memory getMaster] getName] ne $memory_master} continue
+        set groups [dict create]
+        foreach iterm [$memory getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [string match *_CLK $name]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            dict lappend groups [$net getName] $iterm
+        }
+        dict for {net_name pins} $groups {
+            set net [[block] findNet $net_name]
+            set buffer_name memory_input_$count
+            set buffer [odb::dbInst_create [block] $master $buffer_name]
+            set stub [odb::dbNet_create [block] ${buffer_name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $stub
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $stub
+            }
+            lassign [beside_pin $memory [lindex $pins 0] [$master getHeight] 1 $halo] x y
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "Memory inputs buffered at their pins: $count nets"
 }

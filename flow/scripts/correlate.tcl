@@ -7,7 +7,10 @@ set_thread_count 4
 set report_dir $build_dir/reports
 set object_dir $build_dir/objects/correlation
 file mkdir $report_dir $object_dir
-set rc_files [dict create platform $platform_dir/setRC.tcl fitted $flow_dir/setup/rc_$design.tcl]
+# The fitted RC is the level's own, or another level's named by CORRELATE_FIT, for a level that has no fit of its own
+set fitted_file [expr {[info exists ::env(CORRELATE_FIT)] ? [file normalize $::env(CORRELATE_FIT)] : "$flow_dir/setup/rc_$design.tcl"}]
+puts "Fitted RC from $fitted_file"
+set rc_files [dict create platform $platform_dir/setRC.tcl fitted $fitted_file]
 dict for {name file} $rc_files {
     if {![file exists $file]} {
         utl::error FLW 90 "no $name RC file $file"

@@ -9,7 +9,7 @@ load_stage placed
 
 set ::scan_controls_free 1
 read_constraints $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_stage_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 restrict_cells logic
 
@@ -63,6 +63,12 @@ estimate_parasitics -placement
 # into clk_link flops within the core period bound, a path that no mode has.
 set ::scan_controls_free 0
 read_constraints $::env(SDC_FILE)
+
+# Take the registers with a slow clock edge off their far nets, and legalize what that added. The clocks are
+# propagated from here, so the slews are the tree's.
+fix_clock_sink_slew $cts_sink_slew $cts_sink_distance
+detailed_placement
+estimate_parasitics -placement
 
 # Align the related clocks at their registers, then measure the port budgets again
 foreach pair $cts_aligned_clocks {

@@ -5,11 +5,11 @@ source [file join [file dirname [info script]] route_common.tcl]
 set stage_start [clock seconds]
 
 read_libraries {slow fast}
-load_stage routed
+load_stage eco
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_stage_rc
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -8,7 +8,7 @@ load_stage pdn
 # Leave the test controls free, so that repair sees the shift paths too
 set ::scan_controls_free 1
 read_constraints $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_stage_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 restrict_cells logic
 
@@ -20,6 +20,11 @@ file mkdir $report_dir
 # Place globally, timing-driven because the memory read paths leave little slack
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# Put the read registers at the hit memories' data pins, before the chains are stitched by location
+if {$design eq "oot_subsector"} {
+    place_read_registers $memory_master $memory_halo
+}
+
 # Stitch the chains by location, then require every endpoint to be constrained
 source $flow_dir/scripts/stitch.tcl
 check_constraints
@@ -28,6 +33,14 @@ check_constraints
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation 5 [lindex [get_lib_pins */$cell/$port] 0]
 }
+
+# Buffer the memories' inputs at their pins and every port at its pin, the clocks excepted
+if {$design eq "oot_subsector"} {
+    buffer_memory_inputs $memory_master $memory_halo sg13g2_buf_4
+} else {
+    buffer_memory_inputs $buffer_master $buffer_halo sg13g2_buf_4
+}
+buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout, then setup with the placement margin
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ load_stage cts
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_stage_rc
 restrict_cells logic
 set_max_transition $flow_max_slew [current_design]
 
@@ -54,22 +54,34 @@ hold_cells_only {
 }
 read_constraints $::env(SDC_FILE)
 
-# Legalize the repairs and route what they changed
-global_route -start_incremental
-detailed_placement
-connect_supplies
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+# Legalize the repairs and route what they changed, or on a level that asks for it route every net again. On the
+# top, the incremental route after legalization ran maze routing on nearly every net for over an hour, where a whole
+# global route takes minutes.
+if {![info exists grt_full_reroute]} {
+    set grt_full_reroute 0
+}
+proc route_repairs {report_file} {
+    if {$::grt_full_reroute} {
+        detailed_placement
+        connect_supplies
+        tee -variable log [list global_route -congestion_iterations 100 -congestion_report_file $report_file \
+            -allow_congestion -verbose]
+    } else {
+        global_route -start_incremental
+        detailed_placement
+        connect_supplies
+        tee -variable log [list global_route -end_incremental -congestion_report_file $report_file -verbose]
+    }
+    return $log
+}
+route_repairs $report_dir/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Repair the capacitance that legalization moved, and route those changes
 clock_trees_fixed {
     repair_design
 }
-global_route -start_incremental
-detailed_placement
-connect_supplies
-tee -variable grt_log [list global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt \
-    -verbose]
+set grt_log [route_repairs $report_dir/grt_congestion_repair.rpt]
 set overflow [route_overflow $grt_log]
 estimate_parasitics -global_routing
 report_stage_timing grt $report_dir

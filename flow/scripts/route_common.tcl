@@ -7,12 +7,12 @@ set flow_max_slew 0.75
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set cts_setup_margin 0.2
+set cts_sink_slew 0.11
+set cts_sink_distance 150
 set hold_margin 0.05
 set cts_aligned_clocks [expr {$design eq "oot_trigger" ? {{clk_ctrl clk_core}} : {}}]
 
-# Global route settings
-set grt_setup_margin 0.2
+# Global route settings; the stage margins are each level's
 set grt_setup_tolerance 0.15
 
 # Detailed route settings
@@ -421,25 +421,25 @@ proc split_clock_fanout {limit} {
 
 # Extract the routed wires with the platform's rules, with the capacitance scaled to sign-off's corners (1.12 at
 # the slow one, 0.88 at the fast one), and annotate both corners. Extraction drops the router's patches from the
-# database, so it runs in a session of its own on a copy.
+# database, so it runs on a copy, and each corner has a session of its own, because a second adjust_rc in one
+# session scales the first corner's result again.
 proc annotate_routed {base} {
     set copy ${base}_extract.odb
-    set script ${base}_extract.tcl
-    set log ${base}_extract.log
     write_db $copy
-    set output [open $script w]
-    puts $output "read_db $copy"
-    puts $output "define_process_corner -ext_model_index 0 X"
     foreach {corner scale} {slow 1.12 fast 0.88} {
+        set script ${base}_extract_$corner.tcl
+        set log ${base}_extract_$corner.log
+        file delete -force ${base}_$corner.spef
+        set output [open $script w]
+        puts $output "read_db $copy"
+        puts $output "define_process_corner -ext_model_index 0 X"
         puts $output "extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules"
         puts $output "adjust_rc -cc_factor $scale -gndc_factor $scale"
         puts $output "write_spef ${base}_$corner.spef"
-        file delete -force ${base}_$corner.spef
-    }
-    close $output
-    if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $script >& $log}]
-        || ![file exists ${base}_slow.spef] || ![file exists ${base}_fast.spef]} {
-        utl::error FLW 53 "extraction failed, see $log"
+        close $output
+        if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $script >& $log}] || ![file exists ${base}_$corner.spef]} {
+            utl::error FLW 53 "extraction of the $corner corner failed, see $log"
+        }
     }
     file delete $copy
     foreach corner {slow fast} {
@@ -575,4 +575,87 @@ proc clock_trees_fixed {body} {
         return -code error $result
     }
     return $result
+}
+
+# Move each clock sink whose estimated slew is over the limit onto the nearest leaf of the same tree that has room
+# under the fanout limit, within the given distance, else give it a clock buffer of its own beside it. The tree
+# builder leaves a few registers, the synchronizers' first stages among them, on upper-level nets or at the far end
+# of a leaf, hundreds of microns from their driver, where the clock slew breaks sign-off's limit.
+proc fix_clock_sink_slew {limit distance} {
+    set distance_dbu [dbu $distance]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    # Leaf nets of the trees: driven by a tree buffer, with no tree buffer or gate among their sinks
+    set leaves {}
+    set tree_nets [clock_tree_nets]
+    foreach net $tree_nets {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} continue
+        set leaf 1
+        foreach sink [net_sinks $net] {
+            set cell [[$sink getInst] getMaster]
+            if {[is_buffer_master $cell] || [string match *lgcp* [$cell getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {$leaf} {
+            lappend leaves [list $net [tree_root $net] {*}[lrange [$driver getAvgXY] 1 2]]
+        }
+    }
+    # Sinks over the limit, found before any is moved
+    set slow {}
+    set worst 0.0
+    foreach net $tree_nets {
+        foreach sink [net_sinks $net] {
+            set inst [$sink getInst]
+            set cell [$inst getMaster]
+            if {[$cell isBlock] || [is_buffer_master $cell] || [string match *lgcp* [$cell getName]]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$sink getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                utl::error FLW 56 "no timing pin for [$inst getName]/[[$sink getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $limit} {
+                lappend slow [list $sink $net]
+            }
+        }
+    }
+    set moved 0
+    set buffered 0
+    foreach entry $slow {
+        lassign $entry sink net
+        lassign [$sink getAvgXY] found sx sy
+        set root [tree_root $net]
+        set best ""
+        set best_distance $distance_dbu
+        foreach leaf $leaves {
+            lassign $leaf leaf_net leaf_root lx ly
+            if {$leaf_root ne $root || $leaf_net eq $net} continue
+            if {[llength [net_sinks $leaf_net]] >= $::cts_cluster_size} continue
+            set d [expr {abs($sx - $lx) + abs($sy - $ly)}]
+            if {$d < $best_distance} {
+                set best $leaf_net
+                set best_distance $d
+            }
+        }
+        $sink disconnect
+        if {$best ne ""} {
+            $sink connect $best
+            incr moved
+        } else {
+            set name clkbuf_slew_$buffered
+            set buffer [odb::dbInst_create [block] $master $name]
+            set stub [odb::dbNet_create [block] ${name}_net]
+            $stub setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $stub
+            $sink connect $stub
+            $buffer setLocation $sx [expr {$sy + [dbu 4]}]
+            $buffer setPlacementStatus PLACED
+            incr buffered
+        }
+    }
+    puts [format "Clock sinks over %.3f ns of estimated slew (worst %.3f ns): %d moved to a leaf within %.0f um, %d given a buffer" \
+        $limit $worst $moved $distance $buffered]
 }

@@ -19,9 +19,11 @@ set ::timing_views 1
 set ::scan_controls_free 1
 read_constraints $::env(SDC_FILE)
 
-# Annotate the extracted wires
+# Annotate the extracted wires, with the capacitance scaled to sign-off's corner as in the routing stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $build_dir/views_$corner.spef
 read_spef $build_dir/views_$corner.spef
 

@@ -76,7 +76,7 @@ for mode in $modes; do
     done
     log=$out/$mode.$corner.log
     echo "flat: timing $mode at $corner, log $log"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_NETLISTS="$partition_netlist $top_netlist" FLAT_SPEFS="$spefs" \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=constraints/oot_trigger_flat.$mode.sdc FLAT_NETLISTS="$partition_netlist $top_netlist" FLAT_SPEFS="$spefs" \
       FLAT_REPORTS=$out/$mode.$corner FLAT_THREADS=2 \
       timeout "$limit" sta -no_init -no_splash -exit tests/flat/flat_timing.tcl 2>&1 \
       | tee "$log" | grep --line-buffered -E '^(flat|FLAT)'

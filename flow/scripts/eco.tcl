@@ -1,0 +1,73 @@
+# ECO on the routed database: repair what the extracted wires still miss, in rounds, and route only what changed
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
+set stage_start [clock seconds]
+
+# Rounds of repair on the routed database, and the setup margin that ends them
+set eco_rounds 2
+set eco_setup_margin 0.05
+
+read_libraries {slow fast}
+load_stage routed
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_stage_rc
+restrict_cells logic
+set_max_transition $flow_max_slew [current_design]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The routing layers and the platform's layer adjustments, which the incremental global route needs
+set ::env(MIN_ROUTING_LAYER) $min_routing_layer
+set ::env(MAX_ROUTING_LAYER) $max_routing_layer
+source $platform_dir/fastroute.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_thread_count $route_threads
+
+# Each round times the extracted wires, scaled to each corner, and stops once setup meets the ECO margin and hold
+# meets at both corners. Nets that a repair changes are estimated from placement until they are routed again.
+set rounds {}
+set repaired 0
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    annotate_routed $build_dir/eco
+    set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    set hold_wns [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+    lappend rounds [format "Extracted before ECO round %d: setup WNS %.3f ns, hold WNS %.3f ns" $round $setup_wns $hold_wns]
+    puts [lindex $rounds end]
+    if {$round == 1} {
+        report_stage_timing eco_before $report_dir
+    }
+    if {($setup_wns >= $eco_setup_margin && $hold_wns >= 0) || $round > $eco_rounds} break
+    set snapshot [layout_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    clock_trees_fixed {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 80 -verbose
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    hold_cells_only {
+        repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -verbose
+    }
+    read_constraints $::env(SDC_FILE)
+    detailed_placement
+    connect_supplies
+    unroute_changed $snapshot
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    route_in_detail $report_dir $build_dir
+    incr repaired
+}
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set markers [expr {$repaired > 0 ? [drc_markers $report_dir/route_drc.rpt] : "unchanged"}]
+if {$repaired > 0 && ($markers > 0 || $antennas > 0)} {
+    utl::error FLW 70 "ECO left $markers DRC markers and $antennas antenna violations"
+}
+save_stage eco
+
+report_stage_timing eco $report_dir
+write_stage_summary eco $report_dir $stage_start [list {*}$rounds "ECO rounds run $repaired" \
+    "Detailed route DRC markers $markers" "Antenna violations $antennas"]
