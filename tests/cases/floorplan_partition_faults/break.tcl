@@ -36,12 +36,26 @@ odb::dbBox_create $bpin $layer 0 $y $width [expr {$y + $height}]
 $bpin setPlacementStatus PLACED
 puts "Moved [$bterm getName] to the west edge"
 
-# Clock the first flop of the link chain from clk_core
+# Clock the first flop of the link chain from clk_core, found from the chain's port through its input buffer
 set core [[$block findBTerm clk_core] getNet]
-foreach iterm [[[$block findBTerm {scan_in[7]}] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set flop [$iterm getInst]
+set nets [list [[$block findBTerm {scan_in[7]}] getNet]]
+for {set depth 0} {$depth < 4 && ![info exists flop]} {incr depth} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set flop $inst
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
     }
+    set nets $next
+}
+if {![info exists flop]} {
+    error "no scan flop found behind scan_in\[7\]"
 }
 [$flop findITerm CLK] connect $core
 puts "Clocked [$flop getName] from clk_core"
