@@ -255,3 +255,14 @@ Two more variables change what a file sets:
        because ``write_timing_model`` would count the clock port's driver into every arc.
 
 Synthesis copies the functional file of each level to ``build/LEVEL/synth.sdc`` beside the netlist.
+
+Flat timing
+-----------
+
+``tests/flat/run.sh`` times both levels' routed netlists in one session with
+``constraints/oot_trigger_flat.func.sdc`` and ``constraints/oot_trigger_flat.scan_shift.sdc``. Each sources the top's file
+of its mode and adds the partitions' bounds between ``clk_link`` and ``clk_core`` (one core period in func, one shift
+period in scan_shift, no hold relation), which the top's own files leave out because no path of the top's logic runs
+between those clocks. Timed flat, the partitions' synchronizer paths become paths of the top, and without the bounds
+they were timed as synchronous: on the top's clock-tree netlist that read a hold miss of 0.806 ns. The flat run has not
+been repeated with these files, since the top has no routed layout yet.

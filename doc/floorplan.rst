@@ -7,8 +7,8 @@ in the strip east of the partitions, where the vote, ghost cancellation, crossin
 frame leaves on the east edge, the AXI4-Lite port is on the north edge, and the chip's PLL takes the south-east corner.
 
 Every size below is computed by the floorplan scripts from the netlist and printed in their logs
-(``build/<level>/logs/floorplan.log``). The figures quoted are those of the first full-size build with ``FIT_CANDIDATES``
-= 1 (commit 3c5c6fb).
+(``build/<level>/logs/floorplan.log``). The figures quoted are those of the build of commit c4cc7b5 (run 24 of
+``runs/README.rst`` for the partition, run 27 for the top), from the RTL frozen at commit aa3f604.
 
 Partition
 ---------
@@ -23,14 +23,14 @@ memories are fixed and take 40% of the core. The tools' figure counts the memori
 ================================================  ===================
 quantity                                          value
 ================================================  ===================
-cell area at the start, flip-flops as scan cells  484,450 um2
+cell area at the start, flip-flops as scan cells  506,724 um2
 memories with 10 um halos                         648,402 um2
-core needed at 52%                                1,580,037 um2
-die                                               1746.60 x 918.54 um
-core                                              1738.92 x 910.98 um
-starting utilization, stated base                 51.8%
-the tools' figure after placement                 68.5%
-central band                                      451 um high
+core needed at 52%                                1,622,871 um2
+die                                               1746.60 x 941.22 um
+core                                              1738.92 x 933.66 um
+starting utilization, stated base                 52.0%
+the tools' figure after routing (sign-off)        71.4%
+central band                                      474 um high
 ================================================  ===================
 
 The partition's shape is chosen so that four of them, stacked with their channels, fill the west side of a die of aspect
@@ -40,7 +40,8 @@ edges.
 
 The link pins of each station are on the west edge at the height of that station's half of the band, beside its receiver.
 The settings inputs, the candidate and status outputs, ``bc0``, ``clk_core`` and ``rst_core_n`` are on the east edge, where
-the top's vote is.
+the top's vote is. The scan pins are on the west edge beside the north memory row. The placement stage puts a buffer at
+every port but the clocks (``buffer_ports``), so that no port meets logic directly.
 
 Top level
 ---------
@@ -59,13 +60,22 @@ quantity                                          value
 width W, from (30 + 1746.60 + 80) x 3/2           2,784.9 um, 2,790 um on a 10 um grid
 height 1.4 W                                      3,906 um
 die area                                          10.90 mm2
-stack of four partitions and three channels       3,749.16 um
+stack of four partitions and three channels       3,839.88 um
 keep-out                                          930 um square
 bus gap                                           83.4 um
 ================================================  ===================
 
 The plan's first estimate was 2,570 by 3,600 um for a partition of 1,600 by 870 um. The partition grew with its cell count
 (24,851 logic cells against the estimate of 17,000), so the die grew with it.
+
+Each partition's link pins are on the west edge level with that partition's own link pins, and each partition's eight
+scan chains (``scan_in`` and ``scan_out`` 8i to 8i+7 for ``u_subsector_i``) are on the west edge level with its scan pins.
+The plan put every scan pin on the north edge's west half, which lies over the north partition. That partition's
+obstruction covers every routing layer up to TopMetal1, so the chains of the three southern partitions all had to climb
+the 30 um west channel, and the first global route of the top overflowed 2,828 times there (``runs/top_first_route.rst``).
+``scan_en``, ``scan_mode`` and the top's own chains 32 to 39 stay on the north edge's west half: the test controls at its
+west end, above the west channel that takes them down to every partition, and the top's chains at its east end, nearest
+the top's logic. AXI4-Lite is on the north edge over the east strip, the frame on the east edge above the keep-out.
 
 The crossing buffer (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 by 118.78 um) sits near the east edge at mid-height with
 80 um of logic east of it. It stands in R0 with its pins facing south toward the logic. Turned to face west, its Metal4
@@ -82,6 +92,15 @@ Every ``B_DOUT`` bit of a hit memory goes straight into its own flip-flop at the
 for the wire to the read register and the skew between the memory's clock pin and the register's. Both hang on the same
 gated clock branch, so the skew is small. The crossing buffer's read access is 5.29 ns and its data also goes straight to the
 frame register.
+
+Timing-driven placement left some read registers up to 320 um from their pins, where the wire alone loaded ``B_DOUT`` with
+up to 111 fF against the memory's limit of 64 fF. After global placement the placement stage therefore moves each read
+register to the row just outside the memory's halo, level with its ``B_DOUT`` pin, before the chains are stitched
+(``place_read_registers``), and stops if a data pin reaches other than one flip-flop. The memories' write inputs were
+driven from the receivers' registers through hold delay cells placed near the registers, so that a weak delay cell drove
+up to 260 um of wire and the ``A_DIN`` slew reached 0.86 ns against the limit of 0.595 ns. Every memory input that is not
+tied is now driven by an ``sg13g2_buf_4`` placed one row further out, level with its pin (``buffer_memory_inputs``); the
+delay cells that hold repair adds then stand on the logic side of that buffer.
 
 Power grid
 ----------
@@ -101,17 +120,26 @@ Clocking
 the west edge. Each tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a fan-out of at most 8, below the clock
 gates in the RTL. Each hit memory's ``B_CLK`` and its read register hang on the same gated branch.
 
+The tree builder left a few registers, among them the first stages of the ring monitors' status synchronizers, on
+upper-level nets or at the far end of a leaf, up to 1.3 mm from their driver, where sign-off read up to 368 ps of clock
+slew against the limit of 150 ps. Once the tree is built and the clocks are propagated, the clock tree stage takes every
+register whose estimated clock slew is over 0.11 ns at the slow corner off its net, onto the nearest leaf of the same tree
+within 150 um that has room under the fan-out limit, or else onto a clock buffer of its own beside it
+(``fix_clock_sink_slew``).
+
 Stage margins
 -------------
 
 Placement, clock tree and global route each repair setup to a fixed margin, so that a path that meets at one stage still
-meets after the next. The margins are 0.3 ns at placement, 0.2 ns after the clock tree and 0.1 ns at global route, and hold
-is repaired to 0.05 ns. They were set before any correlation data existed.
+meets after the next: 0.3 ns at placement, 0.2 ns after the clock tree and 0.2 ns at global route, with hold repaired to
+0.05 ns. The routing stage then times the extracted wires, scaled to each corner as sign-off scales them, and repairs
+what the estimates missed in up to two rounds; an ECO stage on the routed database repairs to 0.05 ns in up to two more.
+The settings are each level's (``flow/floorplan/<level>.tcl``).
 
 The correlation with this block's extraction is recorded in ``runs/rc_correlation.rst``. ``flow/scripts/fit_rc.tcl``
 fits per-layer RC to the routed partition and writes ``flow/setup/rc_oot_subsector.tcl``, and
-``flow/scripts/correlate.tcl`` compares the stages' estimates with the extraction. With the fitted values the largest loss
-of slack from global route to extraction was 0.289 ns, and the highest clock-tree slack of an endpoint that later failed
-was 0.441 ns, so the margins derived from them are 0.5 ns at placement, 0.5 ns after the clock tree and 0.3 ns at global
-route. The stages will take the fitted RC and these margins in the next build of the partition, and the figures will be
-measured again on it.
+``flow/scripts/correlate.tcl`` compares the stages' estimates with the extraction. With the fitted values the derived
+margins were 0.5 ns at placement, 0.5 ns after the clock tree and 0.3 ns at global route. A build with the fitted RC and
+those margins in the stages grew cell area by 5.4% and overflowed global routing (run 20), so the stages keep the
+platform's RC and the smaller margins, which with the repair on the extracted wires met setup after routing on run 24
+(extracted -1.187 ns, then -0.119 ns, then +0.092 ns).

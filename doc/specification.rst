@@ -369,6 +369,22 @@ Physical design
 The floorplan, the clocking and the power grid are derived in *Saola-OOT floorplan and power*, with the figures of the runs
 that produced them.
 
+Outline
+~~~~~~~
+
+With the RTL frozen (the RTL of commit aa3f604, unchanged since), the floorplan scripts give this outline. It is a goal:
+a later build must not exceed it.
+
+================================  ====================================
+quantity                          value
+================================  ====================================
+die width x height                2,790.00 x 3,906.00 um
+die area (``die_area_um2``)       10,897,740 um2 (10.90 mm2)
+partition width x height          1,746.60 x 941.22 um
+partition area                    1,643,935 um2
+PLL keep-out                      930.00 um square, south-east corner
+================================  ====================================
+
 Cell lists by role
 ------------------
 

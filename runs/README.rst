@@ -195,3 +195,117 @@ fill.
        (-0.793 to -0.123 to +0.103 ns); signoff ``--only slack,clocks,electrical,parasitics,corners,placement,routing,antenna``:
        slack passes (setup +0.103, hold +0.054 ns), clocks and electrical fail; no full sign-off run on this layout
 
+   * - 18
+     - partition
+     - sign-off
+     - +0.103
+     - 0
+     - +0.082 / +0.054
+     - 0
+     - 0
+     - 553,851
+     - full ``signoff run`` of run 17's layout (configuration of commit 7275fc8), SIGNOFF FAIL only because the pending
+       slack row has nothing left to cover: 26 checks pass, DRC and LVS included; open: clocks (367.6 ps at 20 clock pins,
+       limit 150), electrical (17 ``B_DOUT`` loads to 111.4 fF, limit 64; 3 ``A_DIN`` slews to 0.863 ns, limit 0.595;
+       166 ports without a buffer), record (``partition_third_signoff.rst``)
+   * - 19
+     - top
+     - global route
+     - +0.777
+     - 0
+     - +0.050 / +0.022
+     - 0
+     - \-
+     - 330,702
+     - on run 17's views, with each partition's scan chains on the west edge level with it (commit f858d99): clock tree
+       +0.777 ns, global route without overflow, against 2,828 in run 16
+   * - 20
+     - partition
+     - global route
+     - -0.458
+     - -2.99
+     - -0.183 / -0.191
+     - 34
+     - \-
+     - 581,486
+     - trial: fitted RC in the stages, margins 0.5 / 0.5 / 0.3 ns; placement -0.029 ns, clock tree +0.181 ns; the stage
+       stopped on overflow before repair (``rc_correlation.rst``)
+   * - 21
+     - partition
+     - GDS
+     - -0.029
+     - -0.04
+     - +0.105 / +0.042
+     - 0
+     - 0
+     - 554,497
+     - platform RC, margins 0.3 / 0.2 / 0.2 ns, read registers at the pins, memory inputs and ports buffered, clock sinks
+       over 0.15 ns moved (8 to a leaf, 30 buffered); extracted -0.845, -0.290, then -0.029 ns
+   * - 22
+     - partition
+     - sign-off
+     - -0.029
+     - -0.04
+     - \-
+     - 0
+     - \-
+     - 554,497
+     - full ``signoff run`` of run 21: electrical passes every item (``B_DOUT``, ``A_DIN``, port buffers); clock slew
+       157.2 ps at one pin (``u_status_sync.data_out[0]``, limit 150); setup -0.029 ns at 2 endpoints
+   * - 23
+     - partition
+     - ECO
+     - -0.003
+     - \-
+     - +0.046
+     - 0
+     - 0
+     - \-
+     - ECO stage on run 21: repair to +0.079 ns on the estimate, then +0.006 and -0.003 ns extracted after its two rounds;
+       not carried on
+   * - 24
+     - partition
+     - GDS
+     - +0.092
+     - 0
+     - +0.095 / +0.054
+     - 0
+     - 0
+     - 556,244
+     - commit c4cc7b5: as run 21 with clock sinks over 0.11 ns moved (37 to a leaf, 104 buffered); extracted -1.187, then
+       -0.119, then +0.092 ns; the ECO stage found nothing to repair
+   * - 25
+     - partition
+     - sign-off
+     - +0.092
+     - 0
+     - +0.095 / +0.054
+     - 0
+     - 0
+     - 556,244
+     - full ``signoff run --record`` of run 24 (``partition_fourth_signoff.rst``): every check passes but the pending
+       rows of the earlier layouts, which cover nothing any more; clock slew 90.2 ps, port skew 0.437 ns (limit 0.5),
+       54.3 mW, IR 0.033%, DRC and LVS clean
+   * - 26
+     - top
+     - global route
+     - -0.051
+     - \-
+     - \-
+     - 3
+     - \-
+     - \-
+     - on run 17's views: after the repairs every net routed again instead of incrementally (the incremental route had run
+       for over an hour); overflow 3, stopped
+   * - 27
+     - top
+     - global route
+     - -0.110
+     - -0.36
+     - -0.215 / -0.205
+     - 50
+     - \-
+     - 353,891
+     - commit c4cc7b5 on run 24's views: clock tree +0.767 ns, hold +0.072 / +0.027 ns, clk_core latency 4.278 ns;
+       global route 0 overflow before repair, 50 after the repairs' full route, all at the south partition's east
+       pins beside the bus gap (x 1,735 to 1,865 um, y 547 to 677 um); stopped

@@ -148,12 +148,84 @@ met it. The proposed margins are:
 A trial with 0.7, 0.7 and 0.3 ns and the fitted RC reached -0.050 ns after the clock tree with 563,306 um2 of cells, and
 its first global route kept overflow after 79 extra iterations. The global route stage then stopped on writing the
 congestion markers (``Unable to open $report_dir/grt_congestion.rpt``), a fault of that version of the script that has
-since been fixed, so that trial has no routed result. The set 0.5, 0.5 and
-0.3 ns has not been run.
+since been fixed, so that trial has no routed result.
+
+Trial of the fitted RC and the proposed margins
+-----------------------------------------------
+
+The set 0.5, 0.5 and 0.3 ns was run with the fitted RC in placement, clock tree and global route (run 20 of
+``runs/README.rst``), on the same netlist and floorplan as a build with the platform's RC and margins of 0.3, 0.2 and
+0.2 ns (run 21), both with the read registers at the memories' pins, the memory inputs and ports buffered, and the clock
+sink slew repair. Both stage scripts were the same but for those four settings:
+
+====================================  =========================  =========================
+after                                 fitted RC, 0.5 / 0.5 / 0.3  platform RC, 0.3 / 0.2 / 0.2
+====================================  =========================  =========================
+placement: setup WNS, cell area       -0.029 ns, 538,120 um2     +0.021 ns, 515,161 um2
+clock tree: setup WNS, cell area      +0.181 ns, 578,177 um2     +0.208 ns, 548,756 um2
+global route: overflow                34                         0
+global route: setup WNS               -0.458 ns before repair    +0.240 ns after repair
+====================================  =========================  =========================
+
+With the fitted RC every stage saw the paths that extraction finds, but repair could not bring them to the margins: it
+stopped at -0.029 ns at placement and +0.181 ns after the clock tree, and added 5.4% of cell area over the other build.
+The global route then overflowed and the stage stopped, as it does on any overflow. The stages therefore keep the
+platform's RC and the margins 0.3, 0.2 and 0.2 ns, and rely on the routing stage's repair on the extracted wires, scaled
+to each corner, for what the estimates miss. The correlation of that flow is below.
+
+Correlation of the adopted flow
+-------------------------------
+
+``flow/scripts/correlate.tcl`` on run 24 (commit c4cc7b5: platform RC in the stages, margins 0.3, 0.2 and 0.2 ns, repair on
+the extracted wires) wrote this report, and stopped with ``FLW-0097`` because two targets are missed::
+
+    RC correlation of oot_subsector, slow corner for setup and capacitance
+    placed.odb  written 2026-12-22 07:34 UTC
+    cts.odb     written 2026-12-22 09:34 UTC
+    grt.odb     written 2026-12-22 09:36 UTC
+    final.odb   written 2026-12-22 10:09 UTC
+
+    Capacitance of the 6812 nets of 100.0 um and more, against extraction
+    estimate                       within 10%     median   5% point  95% point
+    routed wires, fitted RC             60.4%      -0.8%     -16.7%      30.3%
+    global routes, fitted RC            50.8%       4.4%     -15.1%      40.8%
+    global routes, platform RC          29.1%     -15.2%     -60.7%      22.2%
+    required                            90.0%
+
+    Timing against extraction, in ns
+    parasitics                      setup WNS  setup TNS    failing  hold slow  hold fast
+    global routes, platform RC          0.239      0.000          0      0.093      0.047
+    global routes, fitted RC           -0.101     -0.723         18      0.136      0.060
+    extracted, nominal                  0.346      0.000          0      0.088      0.051
+    extracted, corner scaled            0.092      0.000          0      0.095      0.057
+    Setup WNS gap to extraction: 193 ps with the fitted RC, 147 ps with the platform RC, at most 150 ps required
+
+    Stage setup slack against extraction, in ns, over the endpoints under 1 ns after extraction. Placement
+    and clock tree are timed on placement estimates, with ideal clocks at placement, and global route and the
+    routed block on their global routes. The last column counts endpoints that meet the stage's margin and
+    fail after extraction; the fitted rows of clock tree and global route must have none.
+    stage    RC             WNS max loss 99% loss endpoints   margin    escapes
+    placed   platform     0.021    0.615    0.489     1570     0.30          0
+    placed   fitted      -0.988    0.151    0.126     1570     0.30          0
+    cts      platform     0.229    0.584    0.426     1570     0.20          0
+    cts      fitted      -0.686    0.023    0.009     1570     0.20          0
+    grt      platform     0.239    0.913    0.629     1570     0.20          0
+    grt      fitted      -1.045    0.016    0.007     1570     0.20          0
+    routed   platform     0.239    0.979    0.760     1570     0.20          0
+    routed   fitted      -0.101    0.072    0.023     1570     0.20          0
+
+    Correlation: missed, global route capacitance within 10% on 50.8% of the nets; global route setup WNS 193 ps from extraction
+
+On this layout no endpoint that met a stage's margin failed after extraction, with either RC, so the margins 0.3, 0.2
+and 0.2 ns hold for the flow as it stands: the repair on the extracted wires, not the margins, recovers what the
+estimates miss (-1.187 ns extracted before it on run 24). The global routes with the platform's RC come within 147 ps of
+the extracted setup WNS, inside the 150 ps target, and with the fitted RC 193 ps, outside it; on the earlier layouts the
+fitted RC was the closer (14 to 47 ps). Capacitance within 10% stays far from the 90% target: 50.8% with the fitted RC,
+29.1% with the platform's.
 
 Not checked
 -----------
 
 The fit rests on one routed database. Hold at the fast corner reads -0.005 ns on A in the report's two-corner session and
 +0.001 ns in sign-off's own session. The corner factors 1.12 and 0.88 are read from sign-off's SPEF headers and are not
-derived here. The trials ran the stage scripts in a scratch copy with four threads. The top level has not been correlated.
+derived here. The trials ran the stage scripts in a scratch copy with four threads. The top level has not been correlated, since it has no routed layout.

@@ -8,10 +8,15 @@ four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 sing
 
 ![Placed top level: four partitions on the west, the PLL keep-out in the south-east](runs/oot_trigger_placed.png)
 
-**Status: not signed off.** The partition is built to GDS and judged by a whole `signoff run`: 26 checks pass, DRC and
-LVS among them, and setup at the slow corner, clock slew at 16 pins, the hit memories' pin loads and the record stay open
-(SIGNOFF OPEN). The top is placed at full size; its clock tree and routing are not finished, so it has no sign-off run yet.
-The open items are listed in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The partition is built to GDS from commit c4cc7b5 (run 24 in `runs/README.rst`) and its whole
+`signoff run` passes every check, DRC and LVS among them, in both modes at every corner: setup +0.092 ns, hold +0.054 ns,
+clock slew 90 ps, 54.3 mW, static IR 0.033% (run 25, `runs/partition_fourth_signoff.rst`). The top is placed and its
+clock tree built on that partition's views, but its global route overflows 50 times after the repairs, so it has no
+routed layout, no GDS and no sign-off run yet (run 27). The open items are listed in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
+for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
+die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 
 ## Targets and measured results
 
@@ -21,17 +26,18 @@ The open items are listed in `signoff/pending`. The RTL is not frozen.
 | hit-memory read to buffer write | at most 16 core cycles | 16 (merge write), 12 (new slot) | `tests/xcheck/run.sh`, commit 94cddef |
 | size, partition | about 17,000 cells | 24,851 logic cells (`FIT_CANDIDATES` 1) | `runs/fit_candidates.rst` |
 | size, top | about 13,000 cells | 14,145 logic cells | `runs/fit_candidates.rst` |
-| partition starting utilization | 52% | 51.8% (the tools' figure 66.5%) | floorplan, commit 3c5c6fb |
+| partition starting utilization | 52% | 52.0% (the tools' figure 71.4% after routing) | floorplan and sign-off, run 25 |
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
-| outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um | top floorplan, commit 3c5c6fb |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition -0.357 ns (sign-off); top +1.152 ns (placement) | `runs/README.rst` runs 14 and 12 |
-| hold at slow and fast | WNS >= 0 | partition +0.026 ns (sign-off) | `runs/README.rst` run 14 |
-| static IR drop | 1.5% a level | partition 0.033% fed at all 138 of its TopMetal1 pin shapes; top not measured | run 14 |
-| DRC and LVS | clean, no waiver | partition clean | run 14 |
+| outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns (sign-off); top -0.110 ns (global route) | `runs/README.rst` runs 25 and 27 |
+| hold at slow and fast | WNS >= 0 | partition +0.095 / +0.054 ns (sign-off); top -0.215 / -0.205 ns (global route) | runs 25 and 27 |
+| clock slew | at most 150 ps | partition 90.2 ps (sign-off) | run 25 |
+| static IR drop | 1.5% a level | partition 0.033% fed at all 138 of its TopMetal1 pin shapes; top not measured | run 25 |
+| DRC and LVS | clean, no waiver | partition clean; top not routed | run 25 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | 45.7% | `runs/rc_correlation.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | 47 ps with the fitted RC | `runs/rc_correlation.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN, top not run | |
+| sign-off | SIGNOFF PASS at both levels | partition: every check passes (run 25); top not run | |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -55,7 +61,7 @@ project's sign-off and which the project needs but does not contain.
 
 - `doc/specification.rst`: the design, its schedule, latency bounds and start rules.
 - `doc/interface.rst`: ports, registers and ordering rules.
-- `doc/floorplan.rst`: floorplan, read margin, power grid, clocking and stage margins.
+- `doc/floorplan.rst`: floorplan, pins, read margin, power grid, clocking and stage margins.
 - `doc/constraints.rst`: the constraints by mode, budgets and exceptions.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the run table and the records of runs that decided something.
