@@ -309,3 +309,14 @@ fill.
      - commit c4cc7b5 on run 24's views: clock tree +0.767 ns, hold +0.072 / +0.027 ns, clk_core latency 4.278 ns;
        global route 0 overflow before repair, 50 after the repairs' full route, all at the south partition's east
        pins beside the bus gap (x 1,735 to 1,865 um, y 547 to 677 um); stopped
+   * - 28
+     - partition
+     - sign-off
+     - +0.092
+     - 0
+     - +0.095 / +0.054
+     - 0
+     - 0
+     - 556,244
+     - full ``signoff run`` of run 24 with the configuration of commit 8155014: SIGNOFF PASS, 30 checks passed
+       (``partition_fourth_signoff.rst``)

@@ -10,7 +10,7 @@ four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 sing
 
 **Status: not signed off.** The partition is built to GDS from commit c4cc7b5 (run 24 in `runs/README.rst`) and its whole
 `signoff run` passes every check, DRC and LVS among them, in both modes at every corner: setup +0.092 ns, hold +0.054 ns,
-clock slew 90 ps, 54.3 mW, static IR 0.033% (run 25, `runs/partition_fourth_signoff.rst`). The top is placed and its
+clock slew 90 ps, 54.3 mW, static IR 0.033% (runs 25 and 28, `runs/partition_fourth_signoff.rst`: SIGNOFF PASS). The top is placed and its
 clock tree built on that partition's views, but its global route overflows 50 times after the repairs, so it has no
 routed layout, no GDS and no sign-off run yet (run 27). The open items are listed in `signoff/pending`.
 
@@ -37,7 +37,7 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | DRC and LVS | clean, no waiver | partition clean; top not routed | run 25 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | 45.7% | `runs/rc_correlation.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | 47 ps with the fitted RC | `runs/rc_correlation.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition: every check passes (run 25); top not run | |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 28); top not run | `runs/partition_fourth_signoff.rst` |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
