@@ -21,7 +21,8 @@ set scan_chains {clk_core {0 1 2 3 4 5 6} clk_link {7}}
 set scan_max_length 600
 set synchronizer_first_stage *first_stage*
 
-# Pre-route RC, fitted to this block's extraction (flow/scripts/fit_rc.tcl)
+# Pre-route RC: the platform's. The fit to this block's extraction (flow/scripts/fit_rc.tcl, flow/setup/rc_oot_subsector.tcl)
+# grew area and overflowed global route in trial, so the stages keep the platform's values (runs/rc_correlation.rst)
 set rc_file ""
 
 # Placement
