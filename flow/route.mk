@@ -58,9 +58,14 @@ views-$(PARTITION): finish-$(PARTITION)
 	  $(ROUTED_VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/
 
 # Place the top on the routed partition's views whenever a later stage of the top is asked for. The placement views
-# that abstract-$(PARTITION) writes are then replaced before the top's floorplan reads them.
-ifneq ($(filter cts-$(TOP) route-$(TOP) finish-$(TOP) final,$(MAKECMDGOALS)),)
+# that abstract-$(PARTITION) writes are then replaced before the top's floorplan reads them. TOP_KEEP_VIEWS=1
+# takes the top's later stages on the views already in the build folder instead, without building the partition's
+# routed views first: to try the top before the partition is routed, or while the partition is built again.
+TOP_KEEP_VIEWS ?=
+ifeq ($(TOP_KEEP_VIEWS),)
+ifneq ($(filter cts-$(TOP) route-$(TOP) eco-$(TOP) finish-$(TOP) final,$(MAKECMDGOALS)),)
 floorplan-$(TOP): views-$(PARTITION)
+endif
 endif
 
 final: finish-$(PARTITION) views-$(PARTITION) finish-$(TOP)

@@ -8,6 +8,10 @@ set buffer_east_margin 80.0
 # Partition halo for rows
 set partition_halo 2.0
 
+# Width of the rows left in the bus gap beside the partitions, east of their halo, wider than the widest cell (19.2 um);
+# the rest of the gap has none
+set gap_cell_strip 24.0
+
 # Core inset from the die edge
 set core_margin 0.0
 
@@ -40,3 +44,33 @@ set grt_setup_margin 0.2
 
 # Route every net again after the global route stage's repairs, rather than incrementally
 set grt_full_reroute 1
+
+
+# Cut the rows that overlap a box, keeping their parts west and east of it. The floorplan cuts them under the crossing
+# buffer and the keep-out, the grid stage under the bus gap's blockage.
+proc cut_rows_in {x0 y0 x1 y1} {
+    set index 0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] || [$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1]} {
+            continue
+        }
+        set site [$row getSite]
+        set step [expr {[$row getSpacing]}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set west [expr {([dbu $x0] - [$box xMin]) / $step}]
+        set east_start [expr {[$box xMin] + int(ceil(double([dbu $x1] - [$box xMin]) / $step)) * $step}]
+        set east [expr {([$box xMax] - $east_start) / $step}]
+        set start [$box xMin]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create [block] ${name}_w$index $site $start $y $orient HORIZONTAL $west $step
+        }
+        if {$east > 0} {
+            odb::dbRow_create [block] ${name}_e$index $site $east_start $y $orient HORIZONTAL $east $step
+        }
+        incr index
+    }
+}

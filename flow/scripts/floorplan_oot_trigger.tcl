@@ -73,33 +73,7 @@ set buffer_x [snap_down [expr {$die_width - $buffer_east_margin - $buffer_width}
 set buffer_y [snap_down [expr {($die_height - $buffer_height) / 2}] 0.005]
 place_block $buffer $buffer_x $buffer_y R0
 
-# Cut the rows under the blocks and around the buffer
-proc cut_rows_in {x0 y0 x1 y1} {
-    set index 0
-    foreach row [[block] getRows] {
-        set box [$row getBBox]
-        if {[$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] || [$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1]} {
-            continue
-        }
-        set site [$row getSite]
-        set step [expr {[$row getSpacing]}]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set y [$box yMin]
-        set west [expr {([dbu $x0] - [$box xMin]) / $step}]
-        set east_start [expr {[$box xMin] + int(ceil(double([dbu $x1] - [$box xMin]) / $step)) * $step}]
-        set east [expr {([$box xMax] - $east_start) / $step}]
-        set start [$box xMin]
-        odb::dbRow_destroy $row
-        if {$west > 0} {
-            odb::dbRow_create [block] ${name}_w$index $site $start $y $orient HORIZONTAL $west $step
-        }
-        if {$east > 0} {
-            odb::dbRow_create [block] ${name}_e$index $site $east_start $y $orient HORIZONTAL $east $step
-        }
-        incr index
-    }
-}
+# Cut the rows under the blocks and around the buffer (cut_rows_in is in the level's settings)
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 set box [$buffer getBBox]
 cut_rows_in [expr {[microns [$box xMin]] - $buffer_halo}] [expr {[microns [$box yMin]] - $buffer_halo}] \
@@ -117,6 +91,17 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getName] eq $max_routing_layer} break
 }
 puts "Keep-out blocked for placement and on [join $blocked_layers {, }]"
+
+# Keep the bus gap beside the keep-out free of cells, all but a strip along the partitions for the antenna diodes at
+# the south partition's inputs, so that its tracks carry that partition's buses north. Repair buffers and delay cells
+# on those buses then stand north of the keep-out, at most its height from the partition's pins. The grid stage cuts
+# the rows under the blockage once it has drawn their rails, so that the rails in the strip reach the TopMetal1 straps
+# across the gap (PDN-0179 otherwise).
+set gap_x0 [expr {$west_channel + $partition_width + $partition_halo + $gap_cell_strip}]
+if {$gap_x0 < $keepout_x} {
+    odb::dbBlockage_create [block] [dbu $gap_x0] 0 [dbu $keepout_x] [dbu $keepout]
+    puts [format "Bus gap blocked for placement from x %.2f to %.2f um, up to y %.2f um" $gap_x0 $keepout_x $keepout]
+}
 puts [format "Placeable rows: %.0f um2" [row_area]]
 
 # Put each partition's links on the west edge, level with its link pins

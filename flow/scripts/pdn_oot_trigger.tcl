@@ -73,3 +73,13 @@ foreach net {VDD VSS} {
     }
 }
 puts "Channel straps run onto partition pins: $extended"
+
+# Cut the rows under the bus gap's placement blockage, now that their rails are drawn and joined to the straps, so
+# that placement leaves the gap to the south partition's buses. The keep-out's rows are already cut.
+set rows_before [row_area]
+foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    cut_rows_in [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+puts [format "Rows cut under placement blockages: %.0f um2 of %.0f um2" [expr {$rows_before - [row_area]}] $rows_before]
