@@ -27,10 +27,43 @@ source $platform_dir/fastroute.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_thread_count $route_threads
 
+# Hold endpoints that repair_timing leaves short (RSZ-0064) get a delay cell on their own load pin, where the
+# endpoint's setup slack at the slow corner can carry the largest delay cell with room to spare
+set mend_cell sg13g2_dlygate4sd3_1
+set mend_setup_floor 1.5
+proc mend_hold_endpoints {round} {
+    set mended {}
+    foreach scene {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 -group_path_count 100 \
+                -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {$name in $mended} continue
+            set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+            if {[llength $setup_paths] == 0} continue
+            set setup [get_property [lindex $setup_paths 0] slack]
+            if {$setup < $::mend_setup_floor} {
+                puts [format "Hold on %s left: setup slack %.3f ns" $name $setup]
+                continue
+            }
+            set index [llength $mended]
+            hold_cells_only {
+                insert_buffer -buffer_cell $::mend_cell -load_pins [list $pin] -buffer_name eco_hold_${round}_$index \
+                    -net_name eco_hold_${round}_${index}_net
+            }
+            lappend mended $name
+            puts [format "Hold on %s: %.3f ns at %s, a delay cell on its pin (setup slack %.3f ns)" $name \
+                [get_property $path slack] $scene $setup]
+        }
+    }
+    return [llength $mended]
+}
+
 # Each round times the extracted wires, scaled to each corner, and stops once setup meets the ECO margin and hold
 # meets at both corners. Nets that a repair changes are estimated from placement until they are routed again.
 set rounds {}
 set repaired 0
+set mended_total 0
 for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     estimate_parasitics -placement
     annotate_routed $build_dir/eco
@@ -53,6 +86,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     hold_cells_only {
         repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -verbose
     }
+    incr mended_total [mend_hold_endpoints $round]
     read_constraints $::env(SDC_FILE)
     detailed_placement
     connect_supplies
@@ -70,4 +104,5 @@ save_stage eco
 
 report_stage_timing eco $report_dir
 write_stage_summary eco $report_dir $stage_start [list {*}$rounds "ECO rounds run $repaired" \
+    "Hold endpoints given a delay cell on their pin $mended_total" \
     "Detailed route DRC markers $markers" "Antenna violations $antennas"]

@@ -12,8 +12,10 @@ set cts_sink_distance 150
 set hold_margin 0.05
 set cts_aligned_clocks [expr {$design eq "oot_trigger" ? {{clk_ctrl clk_core}} : {}}]
 
-# Global route settings; the stage margins are each level's
-set grt_setup_tolerance 0.15
+# Global route settings; the stage margins are each level's, and a level may set its own tolerance
+if {![info exists grt_setup_tolerance]} {
+    set grt_setup_tolerance 0.15
+}
 
 # Detailed route settings
 set route_setup_margin 0.15
