@@ -22,6 +22,18 @@ check_supplies
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 save_stage final
+
+# The DEF for stream-out carries no placement or routing blockages: they are not layout, and the GDS map has no
+# layer for them. The saved database keeps them.
+set blockages [llength [[block] getBlockages]]
+set obstructions [llength [[block] getObstructions]]
+foreach blockage [[block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+foreach obstruction [[block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "Left out of the DEF: $blockages placement blockages and $obstructions routing obstructions"
 write_def $build_dir/final.def
 write_verilog -remove_cells [role_cells fill] $build_dir/final.v
 puts "Wrote $build_dir/final.def and $build_dir/final.v"
