@@ -65,6 +65,13 @@ keep-out                                          930 um square
 bus gap                                           83.4 um
 ================================================  ===================
 
+The gap itself holds no cells beyond a strip of rows 24 um wide along the partitions' 2 um halo, which takes the antenna
+diodes at the south partition's inputs and the registers that sit by its pins: a hard placement blockage covers the
+rest, from x 1,802.60 to 1,860.00 um and from the south edge to the keep-out's height, and the grid stage cuts the rows
+under it once their rails reach the TopMetal1 straps. Without it the global route after the repairs overflowed 50 times at
+the south partition's east pins, where the repairs were free to place cells; with it there is no overflow
+(``runs/top_bus_gap.rst``).
+
 The plan's first estimate was 2,570 by 3,600 um for a partition of 1,600 by 870 um. The partition grew with its cell count
 (24,851 logic cells against the estimate of 17,000), so the die grew with it.
 

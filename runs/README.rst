@@ -320,3 +320,50 @@ fill.
      - 556,244
      - full ``signoff run`` of run 24 with the configuration of commit 8155014: SIGNOFF PASS, 30 checks passed
        (``partition_fourth_signoff.rst``)
+   * - 29
+     - partition
+     - sign-off
+     - +0.092
+     - 0
+     - +0.095 / +0.052
+     - 0
+     - 0
+     - 556,244
+     - commit 778290c, every stage again in an empty build folder: the same figures as run 24 at each stage; full
+       ``signoff run``: SIGNOFF PASS, 30 checks passed (setup +0.092, hold +0.054 ns, 54.3 mW)
+   * - 30
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tries of the bus gap blockage on the partition's placement views, not stamped: rows cut in the floorplan
+       stopped the grid (PDN-0179), and a 12 um strip could not hold a 19.2 um scan flop (DPL-0036)
+       (``top_bus_gap.rst``)
+   * - 31
+     - top
+     - global route
+     - -0.324
+     - -2.96
+     - -0.311 / -0.147
+     - 0
+     - \-
+     - 355,709
+     - commit a7362b1 on run 29's views, the bus gap kept free of cells: clock tree +0.436 ns, hold +0.080 / +0.022 ns;
+       no overflow before or after the repairs (50 in run 27); stopped at the stage's 0.15 ns setup gate
+       (``top_bus_gap.rst``)
+   * - 32
+     - top
+     - GDS
+     - +0.056
+     - 0
+     - +0.086 / +0.056
+     - 0
+     - 0
+     - 358,476
+     - commits 2d2f50b and bf316a7 on run 29's views: global route as run 31, then detailed route with two repair
+       rounds on the extracted wires (-0.190 / -0.371 ns before them), no ECO round needed, GDS with the partition's
+       (``top_first_layout.rst``, ``oot_trigger_final.png``)

@@ -228,4 +228,49 @@ Not checked
 
 The fit rests on one routed database. Hold at the fast corner reads -0.005 ns on A in the report's two-corner session and
 +0.001 ns in sign-off's own session. The corner factors 1.12 and 0.88 are read from sign-off's SPEF headers and are not
-derived here. The trials ran the stage scripts in a scratch copy with four threads. The top level has not been correlated, since it has no routed layout.
+derived here. The trials ran the stage scripts in a scratch copy with four threads.
+
+Top level
+---------
+
+``flow/scripts/correlate.tcl`` on the top's first routed layout (run 32, commits 2d2f50b and bf316a7), with the
+partition's fit standing in for the top's own (``CORRELATE_FIT=flow/setup/rc_oot_subsector.tcl``); the top's stages
+used the platform's RC and margins of 0.3, 0.2 and 0.2 ns. Its report, ``build/oot_trigger/reports/correlation.rpt``::
+
+    Capacitance of the 5056 nets of 100.0 um and more, against extraction
+    estimate                       within 10%     median   5% point  95% point
+    routed wires, fitted RC             55.1%       2.5%     -15.6%      42.0%
+    global routes, fitted RC            40.6%      10.5%     -13.7%      51.7%
+    global routes, platform RC          35.7%      -2.3%     -31.2%      36.7%
+    required                            90.0%
+
+    Timing against extraction, in ns
+    parasitics                      setup WNS  setup TNS    failing  hold slow  hold fast
+    global routes, platform RC         -0.214     -1.620         12      0.214      0.054
+    global routes, fitted RC           -0.296     -2.268         12      0.108     -0.017
+    extracted, nominal                  0.308      0.000          0      0.093      0.053
+    extracted, corner scaled            0.056      0.000          0      0.086      0.059
+    Setup WNS gap to extraction: 352 ps with the fitted RC, 271 ps with the platform RC, at most 150 ps required
+
+    Stage setup slack against extraction, in ns, over the endpoints under 1 ns after extraction. Placement
+    and clock tree are timed on placement estimates, with ideal clocks at placement, and global route and the
+    routed block on their global routes. The last column counts endpoints that meet the stage's margin and
+    fail after extraction; the fitted rows of clock tree and global route must have none.
+    stage    RC             WNS max loss 99% loss endpoints   margin    escapes
+    placed   platform     1.036    1.276    1.276       63     0.30          0
+    placed   fitted       0.008    1.164    1.164       63     0.30          0
+    cts      platform     0.436    1.043    1.043       63     0.20          0
+    cts      fitted      -0.149    0.904    0.904       63     0.20          0
+    grt      platform    -0.324    0.010    0.010       63     0.20          0
+    grt      fitted      -0.827   -0.140   -0.140       63     0.20          0
+    routed   platform    -0.214    0.010    0.010       63     0.20          0
+    routed   fitted      -0.296   -0.111   -0.111       63     0.20          0
+
+    Correlation: missed, global route capacitance within 10% on 40.6% of the nets; global route setup WNS 352 ps from extraction
+
+No endpoint that met a stage's margin failed after extraction, with either RC, so the top's margins stand. The
+estimates themselves correlate worse than on the partition: capacitance within 10% on 40.6% of the nets with the fitted
+RC and 35.7% with the platform's (target 90%), and the global routes' setup WNS 271 ps (platform) and 352 ps (fitted)
+below the extracted one (target 150 ps). Only 63 endpoints lie under 1 ns after extraction. Which nets set the gap was not
+traced; two global routes of one placement already read 0.5 ns apart on the top (``top_bus_gap.rst``). The top has no
+fit of its own.
