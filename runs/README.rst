@@ -330,7 +330,8 @@ fill.
      - 0
      - 556,244
      - commit 778290c, every stage again in an empty build folder: the same figures as run 24 at each stage; full
-       ``signoff run``: SIGNOFF PASS, 30 checks passed (setup +0.092, hold +0.054 ns, 54.3 mW)
+       ``signoff run``: SIGNOFF PASS, 30 checks passed (setup +0.092, hold +0.054 ns, 54.3 mW); after the finish stage
+       ran again at commit bf316a7, a second whole run gave the same verdict and figures
    * - 30
      - top
      - placement
@@ -367,3 +368,37 @@ fill.
      - commits 2d2f50b and bf316a7 on run 29's views: global route as run 31, then detailed route with two repair
        rounds on the extracted wires (-0.190 / -0.371 ns before them), no ECO round needed, GDS with the partition's
        (``top_first_layout.rst``, ``oot_trigger_final.png``)
+   * - 33
+     - top
+     - sign-off
+     - +0.056
+     - 0
+     - +0.062 at the worst corner
+     - 0
+     - see note
+     - 358,476
+     - whole ``signoff run`` of run 32, configuration of commit 2d2f50b: structure and crossings failed for want of
+       configuration entries, lvs stopped on the partition's whole run not yet done on its rebuilt GDS, the other 24
+       checks passed; its DRC ran on after the records were committed, with no violation in the decks that had ended
+       (``top_first_signoff.rst``)
+   * - 34
+     - top
+     - sign-off
+     - +0.056
+     - 0
+     - +0.062 at the worst corner
+     - 0
+     - \-
+     - 358,476
+     - every check but drc, configuration of commit a4b4d74: 29 passed, record failed for want of the top's row in
+       ``signoff.csv`` (``top_first_signoff.rst``)
+   * - 35
+     - top
+     - sign-off
+     - +0.056
+     - 0
+     - \-
+     - \-
+     - \-
+     - 358,476
+     - ``--record`` on ten checks: the top's figures written to ``signoff.csv`` (243.6 mW with the partitions)

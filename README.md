@@ -6,13 +6,17 @@ back under three velocity hypotheses, fits time against radius, votes, cancels g
 crossing and sends a 66-bit frame at a fixed latency. It is built as four hardened subsector partitions (`oot_subsector`,
 four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 single-port SRAM).
 
-![Placed top level: four partitions on the west, the PLL keep-out in the south-east](runs/oot_trigger_placed.png)
+![Routed top level: four partitions on the west, the PLL keep-out in the south-east](runs/oot_trigger_final.png)
 
-**Status: not signed off.** The partition is built to GDS from commit c4cc7b5 (run 24 in `runs/README.rst`) and its whole
-`signoff run` passes every check, DRC and LVS among them, in both modes at every corner: setup +0.092 ns, hold +0.054 ns,
-clock slew 90 ps, 54.3 mW, static IR 0.033% (runs 25 and 28, `runs/partition_fourth_signoff.rst`: SIGNOFF PASS). The top is placed and its
-clock tree built on that partition's views, but its global route overflows 50 times after the repairs, so it has no
-routed layout, no GDS and no sign-off run yet (run 27). The open items are listed in `signoff/pending`.
+**Status: not signed off.** The partition is built to GDS from commit bf316a7 (its fourth layout, run 29 in
+`runs/README.rst`) and its whole `signoff run` passes every check, DRC and LVS among them, in both modes at every corner:
+setup +0.092 ns, hold +0.054 ns, clock slew 90 ps, 54.3 mW, static IR 0.033% (SIGNOFF PASS). The top is routed to GDS
+on that partition's views (run 32: setup +0.056 ns, hold +0.062 ns at sign-off, no DRC marker from the router).
+Its whole sign-off run (run 33) failed structure and crossings for want of configuration entries, which commit a4b4d74
+added, and lvs because the partition's own run on its rebuilt GDS had not yet ended; a run of every check but drc on the
+same layout (run 34) passed all but record, which run 35 then wrote. No single whole run of the top has passed, and its
+DRC had not ended when these records were made. Flat timing misses hold by 0.097 ns on one input path. The open items
+are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
@@ -26,18 +30,18 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | hit-memory read to buffer write | at most 16 core cycles | 16 (merge write), 12 (new slot) | `tests/xcheck/run.sh`, commit 94cddef |
 | size, partition | about 17,000 cells | 24,851 logic cells (`FIT_CANDIDATES` 1) | `runs/fit_candidates.rst` |
 | size, top | about 13,000 cells | 14,145 logic cells | `runs/fit_candidates.rst` |
-| partition starting utilization | 52% | 52.0% (the tools' figure 71.4% after routing) | floorplan and sign-off, run 25 |
+| partition starting utilization | 52% | 52.0% (the tools' figure 71.4% after routing) | floorplan and sign-off, runs 25 and 29 |
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns (sign-off); top -0.110 ns (global route) | `runs/README.rst` runs 25 and 27 |
-| hold at slow and fast | WNS >= 0 | partition +0.095 / +0.054 ns (sign-off); top -0.215 / -0.205 ns (global route) | runs 25 and 27 |
-| clock slew | at most 150 ps | partition 90.2 ps (sign-off) | run 25 |
-| static IR drop | 1.5% a level | partition 0.033% fed at all 138 of its TopMetal1 pin shapes; top not measured | run 25 |
-| DRC and LVS | clean, no waiver | partition clean; top not routed | run 25 |
-| estimates within 10% of extracted capacitance | 90% of nets over 100 um | 45.7% | `runs/rc_correlation.rst` |
-| estimates within 150 ps of extracted setup WNS | 150 ps | 47 ps with the fitted RC | `runs/rc_correlation.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 28); top not run | `runs/partition_fourth_signoff.rst` |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns, top +0.056 ns (sign-off); flat +0.056 ns | runs 29 and 34, `tests/flat/run.sh` on run 32 |
+| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat -0.097 ns on one input path | runs 29 and 34, `tests/flat/run.sh` on run 32 |
+| clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 29 and 34 |
+| static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 29 and 34 |
+| DRC and LVS | clean, no waiver | partition clean; top LVS clean, DRC not ended in run 33 (no violation in the decks that had ended) | runs 29, 33 and 34 |
+| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.8%, top 40.6% (fitted RC) | `runs/rc_correlation.rst` |
+| estimates within 150 ps of extracted setup WNS | 150 ps | partition 147 ps, top 271 ps (platform RC) | `runs/rc_correlation.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 29); top: every check but drc passes (runs 34 and 35), no whole run passed | `runs/top_first_signoff.rst` |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
