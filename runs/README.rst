@@ -379,7 +379,8 @@ fill.
      - 358,476
      - whole ``signoff run`` of run 32, configuration of commit 2d2f50b: structure and crossings failed for want of
        configuration entries, lvs stopped on the partition's whole run not yet done on its rebuilt GDS, the other 24
-       checks passed; its DRC ran on after the records were committed, with no violation in the decks that had ended
+       checks passed; its DRC had not ended at landing (no violation in the front-end, back-end, well and four of the
+       six extra-rule decks)
        (``top_first_signoff.rst``)
    * - 34
      - top

@@ -57,8 +57,8 @@ Every other check of the run passed. Run 35 (``--only lock,size,placement,routin
 Not yet shown
 -------------
 
-No single whole run of the top has passed. The DRC of run 33 is the only DRC of this GDS: see the table in
-``runs/README.rst`` for how far it got. The power and IR figures take each partition at its own run's power, as
+No single whole run of the top has passed. The DRC of run 33 is the only DRC of this GDS, and its DRC had not ended at landing: the front-end, back-end and well decks and the extra-rule decks 1, 2, 4 and 5 had reported no violation, deck 3 was still running after 61 minutes, and deck 0 had left no report (reports
+in ``build/signoff/top_s3/drc``; not quoted here, since the check itself had not reported). The power and IR figures take each partition at its own run's power, as
 sign-off notes, so they are estimates. Flat timing of both levels (``tests/flat/run.sh``) misses hold by 0.097 ns at
 slow and 0.008 ns at fast on one path, the port ``bc0`` into ``u_crossing_timer.bc0_registered``: the flat constraints
 reference that port's minimum input delay to the mean clock arrival over every register, the partitions' included

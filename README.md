@@ -15,7 +15,7 @@ on that partition's views (run 32: setup +0.056 ns, hold +0.062 ns at sign-off, 
 Its whole sign-off run (run 33) failed structure and crossings for want of configuration entries, which commit a4b4d74
 added, and lvs because the partition's own run on its rebuilt GDS had not yet ended; a run of every check but drc on the
 same layout (run 34) passed all but record, which run 35 then wrote. No single whole run of the top has passed, and its
-DRC had not ended when these records were made. Flat timing misses hold by 0.097 ns on one input path. The open items
+DRC had not ended at landing (no violation in the decks that had reported). Flat timing misses hold by 0.097 ns on one input path. The open items
 are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
@@ -38,7 +38,7 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat -0.097 ns on one input path | runs 29 and 34, `tests/flat/run.sh` on run 32 |
 | clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 29 and 34 |
 | static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 29 and 34 |
-| DRC and LVS | clean, no waiver | partition clean; top LVS clean, DRC not ended in run 33 (no violation in the decks that had ended) | runs 29, 33 and 34 |
+| DRC and LVS | clean, no waiver | partition clean; top LVS clean, DRC not ended in run 33 (no violation in the decks that had reported) | runs 29, 33 and 34 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.8%, top 40.6% (fitted RC) | `runs/rc_correlation.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 147 ps, top 271 ps (platform RC) | `runs/rc_correlation.rst` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 29); top: every check but drc passes (runs 34 and 35), no whole run passed | `runs/top_first_signoff.rst` |
