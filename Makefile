@@ -91,3 +91,4 @@ signoff: final
 	XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh
 	SCAN_DIR=$(BUILD)/scan/$(PARTITION) tests/scan/run.sh $(PARTITION) $(BUILD)/$(PARTITION)/final.v
 	SCAN_DIR=$(BUILD)/scan/$(TOP) tests/scan/run.sh $(TOP) $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
+	FLAT_DIR=$(BUILD)/flat tests/flat/run.sh

@@ -264,5 +264,31 @@ Flat timing
 of its mode and adds the partitions' bounds between ``clk_link`` and ``clk_core`` (one core period in func, one shift
 period in scan_shift, no hold relation), which the top's own files leave out because no path of the top's logic runs
 between those clocks. Timed flat, the partitions' synchronizer paths become paths of the top, and without the bounds
-they were timed as synchronous: on the top's clock-tree netlist that read a hold miss of 0.806 ns. The flat run has not
-been repeated with these files, since the top has no routed layout yet.
+they were timed as synchronous: on the top's clock-tree netlist that read a hold miss of 0.806 ns.
+
+The port budgets count from the mean clock arrival at the registers. In the top's own flow and sign-off each partition
+is a timing view without registers, so the mean is taken over the top's registers alone. Read flat, the same files
+would also count every register inside the partitions, whose clock arrives about 0.7 ns earlier at slow, and every
+input would then arrive earlier against its registers. ``tests/flat/run.sh`` therefore times each mode and corner
+twice: with the top's registers as the reference (``top``), which is the check of the hierarchy, and with all
+registers (``all``), which shows how much a flat reading of the port budgets would cost. The script names the
+reference register of each clock and stops if a ``top`` reference lies inside a partition.
+
+The results on run 32 are given below (slack in ns; run 37, ``runs/flat_reference.rst``).
+
+=========== ======= =========== ========== ========= ================ ===============
+Mode        Corner  Reference   Setup WS   Hold WS   Boundary setup   Boundary hold
+=========== ======= =========== ========== ========= ================ ===============
+func        slow    top         0.056      0.095     1.597            0.152
+func        fast    top         3.548      0.047     3.548            0.084
+scan_shift  slow    top         25.096     0.095     25.096           0.151
+scan_shift  fast    top         27.706     0.047     27.706           0.084
+func        slow    all         0.056      -0.097    2.070            0.152
+func        fast    all         3.430      -0.008    3.430            0.098
+scan_shift  slow    all         25.895     -0.097    25.895           0.151
+scan_shift  fast    all         28.088     -0.008    28.088           0.098
+=========== ======= =========== ========== ========= ================ ===============
+
+With every register as the reference, hold misses on one path, the input ``bc0`` into
+``u_crossing_timer.bc0_registered``. A delay cell on that input would close it at both references, but it has not been
+added, because the layout under sign-off would change.

@@ -403,3 +403,27 @@ fill.
      - \-
      - 358,476
      - ``--record`` on ten checks: the top's figures written to ``signoff.csv`` (243.6 mW with the partitions)
+   * - 37
+     - both, flat
+     - timing
+     - +0.056
+     - 0
+     - +0.095 / +0.047
+     - \-
+     - \-
+     - \-
+     - ``tests/flat/run.sh`` on run 32 and run 29's netlists and parasitics, the port budgets counted from the top's
+       own registers as in the top's sign-off: every mode and corner meets; counted from all registers, hold misses
+       by 0.097 / 0.008 ns on ``bc0`` (``flat_reference.rst``)
+   * - 38
+     - both
+     - scan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make check-scan-oot_subsector`` and ``check-scan-oot_trigger`` on the final netlists of runs 29 and 32:
+       SCAN PASS at both levels, every chain shifts at its traced length and captures once (partition: 8 chains, 2,356 flops;
+       top with its partitions: 40 chains, 11,454 flops, longest 461)

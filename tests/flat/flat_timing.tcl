@@ -146,10 +146,71 @@ foreach name $instance_names {
   }
 }
 
+# Choose the registers whose mean clock arrival the port budgets count from
+set reference [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : "top"}]
+if {$reference ni {top all}} {
+  give_up "unknown reference $reference (top or all)"
+}
+
+proc partition_register {pin} {
+  set name [get_full_name $pin]
+  foreach instance $::instance_names {
+    if {[string match $instance/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leave the partitions' registers out of the mean, as the top's sign-off does, where each partition is a timing view
+# without registers. The constraints source the arrival procedures again, so the filter goes back on after each source.
+proc restrict_reference {} {
+  if {[info commands ::clock_arrival::latencies] eq ""
+      || [string match *partition_register* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  catch {rename ::clock_arrival::latencies_everywhere {}}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_everywhere
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [latencies_everywhere $skip] {
+      dict for {pin corners} $pins {
+        if {![::partition_register $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
+if {$reference eq "top"} {
+  rename ::source ::plain_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::plain_source {*}$args]]
+    restrict_reference
+    return $result
+  }
+}
+
 # Read the mode's constraints on the built clock tree
 set ::clock_tree_built 1
 checked_read "constraints $sdc_file" {read_sdc $sdc_file}
 progress "constraints read"
+
+# Report the budgets' reference registers, which must lie outside the partitions for the top's reference
+foreach label [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $label ,] clock pin_name
+  set inside [partition_register $::clock_arrival::chosen($label)]
+  puts "flat: $clock budgets count from $pin_name ([expr {$inside ? "inside" : "outside"}] the partitions,\
+    mean of $reference registers)"
+  if {$reference eq "top" && $inside} {
+    give_up "the $clock reference $pin_name lies inside a partition"
+  }
+}
+if {[array size ::clock_arrival::chosen] == 0} {
+  give_up "the constraints chose no reference register"
+}
 
 # Check that every driver with a load is annotated
 set annotation [report_text {report_parasitic_annotation -report_unannotated}]
@@ -260,5 +321,5 @@ if {$hold_slack < 0} {
 
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
 puts "flat: reports in $report_dir"
-puts "FLAT $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $crossing_slack(max) $crossing_slack(min) $verdict"
+puts "FLAT $mode $corner $reference $setup_slack $setup_tns $hold_slack $hold_tns $crossing_slack(max) $crossing_slack(min) $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -34,8 +34,8 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns, top +0.056 ns (sign-off); flat +0.056 ns | runs 29 and 34, `tests/flat/run.sh` on run 32 |
-| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat -0.097 ns on one input path | runs 29 and 34, `tests/flat/run.sh` on run 32 |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns, top +0.056 ns (sign-off); flat +0.056 ns | runs 29 and 34; flat run 37 on run 32 |
+| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat +0.047 ns against the top's reference registers, -0.097 ns on one input path against all registers | runs 29 and 34; flat run 37 on run 32 (`runs/flat_reference.rst`) |
 | clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 29 and 34 |
 | static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 29 and 34 |
 | DRC and LVS | clean, no waiver | partition clean; top LVS clean, DRC not ended in run 33 (no violation in the decks that had reported) | runs 29, 33 and 34 |
@@ -56,7 +56,7 @@ project's sign-off and which the project needs but does not contain.
 | `bash .ci/run` (runs `make ci`) | the test command: model tests, four-state power-up check, cell-list cases, sign-off's function checks of both levels (bench, coverage, mutants), the partition through placement with its floorplan and scan checks, and sign-off's early checks (about 22 minutes) |
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of both levels, the partition first |
 | `make final` | clock tree, routing, fill, GDS and the partition's views, then the top on them |
-| `make signoff` | everything to GDS, then `signoff run` at both levels and the own checks |
+| `make signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing) |
 | `make help` | every target |
 
 `build/` is the build folder. Make it a link to a folder outside the checkout if you want builds to survive a new checkout.
