@@ -427,3 +427,15 @@ fill.
      - ``make check-scan-oot_subsector`` and ``check-scan-oot_trigger`` on the final netlists of runs 29 and 32:
        SCAN PASS at both levels, every chain shifts at its traced length and captures once (partition: 8 chains, 2,356 flops;
        top with its partitions: 40 chains, 11,454 flops, longest 461)
+   * - 39
+     - partition
+     - ECO test
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make test-eco-mend`` on run 29's ECO database with the hold uncertainty raised: the ECO stage's hold mending
+       crashed OpenROAD at its second endpoint; fixed, 14 of 14 endpoints mended, and 8 with a raised setup floor
+       (``eco_hold_mend.rst``)

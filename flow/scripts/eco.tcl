@@ -32,31 +32,37 @@ set_thread_count $route_threads
 set mend_cell sg13g2_dlygate4sd3_1
 set mend_setup_floor 1.5
 proc mend_hold_endpoints {round} {
-    set mended {}
+    # List the endpoints first, because the next search frees the paths of the last one
+    set missed {}
     foreach scene {fast slow} {
         foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 -group_path_count 100 \
                 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
-            if {$name in $mended} continue
-            set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin]
-            if {[llength $setup_paths] == 0} continue
-            set setup [get_property [lindex $setup_paths 0] slack]
-            if {$setup < $::mend_setup_floor} {
-                puts [format "Hold on %s left: setup slack %.3f ns" $name $setup]
-                continue
+            set name [get_full_name [get_property $path endpoint]]
+            if {![dict exists $missed $name]} {
+                dict set missed $name [list $scene [get_property $path slack]]
             }
-            set index [llength $mended]
-            hold_cells_only {
-                insert_buffer -buffer_cell $::mend_cell -load_pins [list $pin] -buffer_name eco_hold_${round}_$index \
-                    -net_name eco_hold_${round}_${index}_net
-            }
-            lappend mended $name
-            puts [format "Hold on %s: %.3f ns at %s, a delay cell on its pin (setup slack %.3f ns)" $name \
-                [get_property $path slack] $scene $setup]
         }
     }
-    return [llength $mended]
+
+    set mended 0
+    dict for {name figures} $missed {
+        lassign $figures scene slack
+        set pin [get_pins $name]
+        set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+        if {[llength $setup_paths] == 0} continue
+        set setup [get_property [lindex $setup_paths 0] slack]
+        if {$setup < $::mend_setup_floor} {
+            puts [format "Hold on %s left: setup slack %.3f ns" $name $setup]
+            continue
+        }
+        hold_cells_only {
+            insert_buffer -buffer_cell $::mend_cell -load_pins [list $pin] -buffer_name eco_hold_${round}_$mended \
+                -net_name eco_hold_${round}_${mended}_net
+        }
+        incr mended
+        puts [format "Hold on %s: %.3f ns at %s, a delay cell on its pin (setup slack %.3f ns)" $name $slack $scene $setup]
+    }
+    return $mended
 }
 
 # Each round times the extracted wires, scaled to each corner, and stops once setup meets the ECO margin and hold
