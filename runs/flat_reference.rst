@@ -26,6 +26,10 @@ clock:
    flat: clk_core budgets count from u_axi_regfile.align_sticky[3]$_DFF_PN0_/CLK (outside the partitions, mean of top registers)
    flat: clk_core budgets count from u_subsector_3/u_road_matcher.seed_valid[5]$_DFF_PN0_/CLK (inside the partitions, mean of all registers)
 
+These are the registers that sign-off's own constraints name in run 34 (``timing/func/*/effective.sdc``):
+``align_sticky[3]``, ``write_data[22]`` and ``u_release.data_out`` at slow, ``delay[45]``, ``committed[156]`` and
+``u_release.data_out`` at fast, the same at both references of the flat script's ``top`` runs.
+
 With the filter on the mean switched off in a scratch copy of the script, the ``top`` run stopped as it must:
 
 .. code-block:: text
