@@ -28,7 +28,7 @@ clock:
 
 These are the registers that sign-off's own constraints name in run 34 (``timing/func/*/effective.sdc``):
 ``align_sticky[3]``, ``write_data[22]`` and ``u_release.data_out`` at slow, ``delay[45]``, ``committed[156]`` and
-``u_release.data_out`` at fast, the same at both references of the flat script's ``top`` runs.
+``u_release.data_out`` at fast. The flat script's ``top`` runs pick the same registers at each corner.
 
 With the filter on the mean switched off in a scratch copy of the script, the ``top`` run stopped as it must:
 
