@@ -403,6 +403,17 @@ fill.
      - \-
      - 358,476
      - ``--record`` on ten checks: the top's figures written to ``signoff.csv`` (243.6 mW with the partitions)
+   * - 36
+     - top
+     - sign-off
+     - +0.056
+     - 0
+     - +0.062 at the worst corner
+     - 0
+     - 0
+     - 358,476
+     - whole ``signoff run --record`` of run 32, configuration of commit a4b4d74: SIGNOFF PASS, 30 checks passed, DRC
+       in 28 minutes with the partitions as clean black boxes (``top_signoff_pass.rst``)
    * - 37
      - both, flat
      - timing

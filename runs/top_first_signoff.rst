@@ -64,3 +64,5 @@ slow and 0.008 ns at fast on one path, the port ``bc0`` into ``u_crossing_timer.
 reference that port's minimum input delay to the mean clock arrival over every register, the partitions' included
 (3.596 ns at slow), where the top's constraints use the top's own registers. Setup is +0.056 ns flat, and every
 crossing of a partition boundary meets (hold 0.098 ns or more at fast, setup 2.07 ns or more at slow).
+
+Run 36 (``top_signoff_pass.rst``) then passed whole on the same layout.
