@@ -658,8 +658,73 @@ def settings_run():
     src.write("LATENCY", 0x1808, src.edge(700))
     src.write("COMMIT", 1, src.edge(705), strobe=0xE)
     src.read("STATUS", src.edge(720))
-    src.end_edge = src.edge(950)
+
+    # Both road windows change in one commit. The crossing that the partitions still process with the
+    # old set has three roads in every partition, and each finds as many candidates with the whole old
+    # set as with the whole new one, but not with a mix of the two. So the drop count shows a crossing
+    # that met parts of both sets, while it does not depend on which crossing the load reaches.
+    src.commit(sorted(DEFAULT.values.items()), src.edge(1000))
+    src.write("DROPPED", 0, src.edge(1080))
+    src.write("WINDOWS", WINDOW_SWAP, src.edge(1100))
+    load = 1120
+    # Present COMMIT 7 to 9 edges before crossing `load`. It is taken at the second clk_ctrl edge and
+    # copied at the third, so the core copies load exactly at the start of `load`.
+    src.write("COMMIT", 1, src.edge(load) - 9)
+    window_roads(src, load - DEFAULT.ring_latency)
+    src.read("DROPPED", src.edge(load + 20))
+    src.read("CORE_ERROR", src.edge(load + 25))
+    src.end_edge = src.edge(load + 50)
     return src
+
+
+# Old windows: strip 2, time 4. New windows: strip 0, time 2.
+WINDOW_SWAP = 0x00021620
+
+
+def window_roads(src, a):
+    # Each road lies across the current and kept words, so only crossing `a` finds it.
+    #   strip road, hypothesis 1: strips 19 to 22, found with a strip window of 2
+    #   time road, hypothesis 0: a decoy 4 ticks late in station 0 spoils the fit with a time window of 4
+    #   plain road, hypothesis 2: found with either set
+    roads = [
+        (1, [(0, 19, -6), (1, 20, -6), (2, 21, -6), (3, 22, -6)]),
+        (0, [(0, 30, 4), (0, 30, 0), (1, 30, 0), (2, 30, -1), (3, 30, -1)]),
+        (2, [(0, 44, -9), (1, 44, -9), (2, 44, -9), (3, 44, -9)]),
+    ]
+    for partition in range(4):
+        for hypothesis, hits in roads:
+            for station, strip, time in hits:
+                tick = time + DEFAULT.delay[hypothesis][station]
+                src.add_hit(4 * partition + station, a + tick // 16, strip, tick % 16)
+    check_window_roads(src, a)
+
+
+def check_window_roads(src, a):
+    old = DEFAULT
+    new = m.Settings(dict(DEFAULT.values, WINDOWS=WINDOW_SWAP))
+    strip_new = m.Settings(dict(DEFAULT.values, WINDOWS=(DEFAULT.values["WINDOWS"] & ~0x7) | (WINDOW_SWAP & 0x7)))
+    time_new = m.Settings(dict(DEFAULT.values, WINDOWS=(DEFAULT.values["WINDOWS"] & ~0xF0) | (WINDOW_SWAP & 0xF0)))
+    words = {(s, c): src.hits[(s, c)] for (s, c) in src.hits if s < 4 and a - 2 <= c <= a + 3}
+
+    mixes = ([old] * 3, [new] * 3, [time_new] * 3, [old, strip_new, strip_new])
+
+    def found(per_hypothesis, crossing, fit_candidates):
+        count = 0
+        for hypothesis, settings in enumerate(per_hypothesis):
+            roads = m.road_search(station_views(settings, words, crossing, hypothesis), settings, fit_candidates)
+            count += sum(fit_view(settings, hypothesis, points) is not None for _, points in roads)
+        return count
+
+    # Check that the neighbouring crossings find nothing, then count the roads of each set
+    for crossing in (a - 1, a + 1):
+        if any(found(mix, crossing, 3) for mix in mixes):
+            raise m.CaseError("window roads are found again in crossing %d" % crossing)
+    for fit_candidates in (1, 2, 3):
+        counts = [found(mix, a, fit_candidates) for mix in mixes]
+        print("  settings fc%d: window roads per partition %s for old, new, new time, new strip "
+              "after hypothesis 0" % (fit_candidates, counts))
+        if counts[1] != counts[0] or counts[2] == counts[0] or counts[3] == counts[0]:
+            raise m.CaseError("window roads do not tell a mixed set of windows")
 
 
 def orbits():
