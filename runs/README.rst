@@ -450,3 +450,25 @@ fill.
      - ``make test-eco-mend`` on run 29's ECO database with the hold uncertainty raised: the ECO stage's hold mending
        crashed OpenROAD at its second endpoint; fixed, 14 of 14 endpoints mended, and 8 with a raised setup floor
        (``eco_hold_mend.rst``)
+   * - 40
+     - both
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench of commit 93567f3, both levels within their bars, with survivors 0, 1, 8, 98, 100 and 110 in the
+       partition and 14, 102 and 109 in the top (``mutant_survivors.rst``)
+   * - 41
+     - both
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the settings case's mixed road windows catch 98, 110 and 102 in its ``DROPPED`` read, and the survivors left
+       (0, 1, 8 and 100 in the partition, 14 and 109 in the top) reach no port (``mutant_survivors.rst``)
