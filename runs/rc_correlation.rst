@@ -274,3 +274,32 @@ RC and 35.7% with the platform's (target 90%), and the global routes' setup WNS 
 below the extracted one (target 150 ps). Only 63 endpoints lie under 1 ns after extraction. Which nets set the gap was not
 traced; two global routes of one placement already read 0.5 ns apart on the top (``top_bus_gap.rst``). The top has no
 fit of its own.
+
+A fit of the top's own (``FIT_RC_FILE=... flow/scripts/fit_rc.tcl`` on run 32's final database, then
+``correlate.tcl`` with ``CORRELATE_FIT`` naming that file) is the third set of values tried on the top. It fits
+capacitance within 10% on 53.7% of the top's 4,690 signal nets of 100 um and more, and gives Metal5 0.129 fF/um against
+the partition's 0.198, since the top's wires have fewer neighbours. The file was written outside the repository and is
+not used by the stages. Its correlation report::
+
+    Capacitance of the 5056 nets of 100.0 um and more, against extraction
+    estimate                       within 10%     median   5% point  95% point
+    routed wires, fitted RC             53.5%      -3.4%     -19.9%      31.0%
+    global routes, fitted RC            47.5%       5.1%     -16.1%      44.3%
+    global routes, platform RC          35.7%      -2.3%     -31.2%      36.7%
+    required                            90.0%
+
+    Setup WNS gap to extraction: 316 ps with the fitted RC, 271 ps with the platform RC, at most 150 ps required
+
+==================================  ====================  ====================
+RC on the top's global routes       capacitance in 10%    setup WNS gap
+==================================  ====================  ====================
+platform                            35.7%                 271 ps
+partition's fit                     40.6%                 352 ps
+top's own fit                       47.5%                 316 ps
+target                              90%                   150 ps
+==================================  ====================  ====================
+
+No per-layer set meets either target on the top. As on the partition, the capacitance error follows the share of
+coupling, which no per-layer value carries, and with every set the global routes read setup at least 271 ps worse than
+the extraction, so the error is on the safe side. No endpoint escaped any stage's margin with any of the three sets.
+

@@ -10,7 +10,8 @@ if {![file exists $routed_db]} {
 }
 read_db $routed_db
 set rules $platform_dir/IHP_rcx_patterns.rules
-set rc_file $flow_dir/setup/rc_$design.tcl
+# FIT_RC_FILE writes the fit elsewhere, to study it without changing the stages' settings
+set rc_file [expr {[info exists ::env(FIT_RC_FILE)] ? [file normalize $::env(FIT_RC_FILE)] : "$flow_dir/setup/rc_$design.tcl"}]
 
 # Solve a small dense system by Gaussian elimination
 proc solve_linear {matrix vector} {
