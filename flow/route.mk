@@ -7,8 +7,8 @@ STAGE_COMMON = $(call SDC,$(1)) $(call SETTINGS,$(1)) flow/scripts/route_common.
 INPUTS_cts = $(BUILD)/$(1)/placed.odb $(call STAGE_COMMON,$(1)) flow/scripts/cts.tcl $(CELL_LISTS)
 INPUTS_route = $(BUILD)/$(1)/cts.odb $(call STAGE_COMMON,$(1)) flow/scripts/route.tcl $(PLATFORM_DIR)/fastroute.tcl \
   $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
-INPUTS_eco = $(BUILD)/$(1)/routed.odb $(call STAGE_COMMON,$(1)) flow/scripts/eco.tcl $(PLATFORM_DIR)/fastroute.tcl \
-  $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
+INPUTS_eco = $(BUILD)/$(1)/routed.odb $(call STAGE_COMMON,$(1)) flow/scripts/eco.tcl $(wildcard flow/eco/$(1).tcl) \
+  $(PLATFORM_DIR)/fastroute.tcl $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
 INPUTS_finish = $(BUILD)/$(1)/eco.odb $(call STAGE_COMMON,$(1)) flow/scripts/finish.tcl $(FLOW_HOME)/util/def2stream.py \
   $(SETUP_DIR)/cells_fill.txt $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(if $(filter $(TOP),$(1)),$(BUILD)/$(PARTITION)/final.gds)

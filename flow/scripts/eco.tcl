@@ -65,6 +65,18 @@ proc mend_hold_endpoints {round} {
     return $mended
 }
 
+# Load pins that the level's ECO settings give a delay cell in the first round, met or not
+set eco_delay_pins {}
+set eco_settings $flow_dir/eco/$design.tcl
+if {[file exists $eco_settings]} {
+    source $eco_settings
+}
+foreach name $eco_delay_pins {
+    if {[llength [get_pins -quiet $name]] != 1} {
+        utl::error FLW 71 "$eco_settings names $name, which is not one pin"
+    }
+}
+
 # Each round times the extracted wires, scaled to each corner, and stops once setup meets the ECO margin and hold
 # meets at both corners. Nets that a repair changes are estimated from placement until they are routed again.
 set rounds {}
@@ -80,10 +92,22 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     if {$round == 1} {
         report_stage_timing eco_before $report_dir
     }
-    if {($setup_wns >= $eco_setup_margin && $hold_wns >= 0) || $round > $eco_rounds} break
+    set delays_due [expr {$round == 1 && [llength $eco_delay_pins] > 0}]
+    if {($setup_wns >= $eco_setup_margin && $hold_wns >= 0 && !$delays_due) || $round > $eco_rounds} break
     set snapshot [layout_snapshot]
     remove_fillers
     global_route -start_incremental
+    if {$delays_due} {
+        set index 0
+        foreach name $eco_delay_pins {
+            hold_cells_only {
+                insert_buffer -buffer_cell $mend_cell -load_pins [get_pins $name] -buffer_name eco_delay_$index \
+                    -net_name eco_delay_${index}_net
+            }
+            puts "Delay cell $mend_cell on $name"
+            incr index
+        }
+    }
     clock_trees_fixed {
         repair_design
     }
@@ -110,5 +134,5 @@ save_stage eco
 
 report_stage_timing eco $report_dir
 write_stage_summary eco $report_dir $stage_start [list {*}$rounds "ECO rounds run $repaired" \
-    "Hold endpoints given a delay cell on their pin $mended_total" \
+    "Hold endpoints given a delay cell on their pin $mended_total" "Named pins given a delay cell [llength $eco_delay_pins]" \
     "Detailed route DRC markers $markers" "Antenna violations $antennas"]
