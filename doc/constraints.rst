@@ -274,7 +274,7 @@ twice: with the top's registers as the reference (``top``), which is the check o
 registers (``all``), which shows how much a flat reading of the port budgets would cost. The script names the
 reference register of each clock and stops if a ``top`` reference lies inside a partition.
 
-The results on run 32 are given below (slack in ns; run 37, ``runs/flat_reference.rst``).
+The results on the final layout (run 42) are given below (slack in ns; run 45, ``runs/flat_reference.rst``).
 
 =========== ======= =========== ========== ========= ================ ===============
 Mode        Corner  Reference   Setup WS   Hold WS   Boundary setup   Boundary hold
@@ -283,12 +283,11 @@ func        slow    top         0.056      0.095     1.597            0.152
 func        fast    top         3.548      0.047     3.548            0.084
 scan_shift  slow    top         25.096     0.095     25.096           0.151
 scan_shift  fast    top         27.706     0.047     27.706           0.084
-func        slow    all         0.056      -0.097    2.070            0.152
-func        fast    all         3.430      -0.008    3.430            0.098
-scan_shift  slow    all         25.895     -0.097    25.895           0.151
-scan_shift  fast    all         28.088     -0.008    28.088           0.098
+func        slow    all         0.056      0.095     2.070            0.152
+func        fast    all         3.430      0.047     3.430            0.098
+scan_shift  slow    all         25.895     0.095     25.895           0.151
+scan_shift  fast    all         28.088     0.047     28.088           0.098
 =========== ======= =========== ========== ========= ================ ===============
 
-With every register as the reference, hold misses on one path, the input ``bc0`` into
-``u_crossing_timer.bc0_registered``. A delay cell on that input would close it at both references, but it has not been
-added, because the layout under sign-off would change.
+Against all registers, the input ``bc0`` into ``u_crossing_timer.bc0_registered`` missed hold by 0.097 ns at slow
+before the top's ECO stage gave that register's input a delay cell (run 37 on run 32's layout).

@@ -143,6 +143,13 @@ meets after the next: 0.3 ns at placement, 0.2 ns after the clock tree and 0.2 n
 what the estimates missed in up to two rounds; an ECO stage on the routed database repairs to 0.05 ns in up to two more.
 The settings are each level's (``flow/floorplan/<level>.tcl``).
 
+The ECO stage gives any hold endpoint that repair leaves short a ``sg13g2_dlygate4sd3_1`` on its own load pin, where its
+setup slack is at least 1.5 ns (``make test-eco-mend``). A level can also name load pins in ``flow/eco/<level>.tcl``,
+which get the same delay cell in the first ECO round, met or not. The top names the input of the ``bc0`` register,
+because flat timing reads the port budgets against a clock arrival 0.7 ns earlier than the top's own
+(``runs/flat_reference.rst``). That file is an input of the level's ECO stage alone, so a change to it reruns only the
+ECO and finish stages.
+
 The correlation with this block's extraction is recorded in ``runs/rc_correlation.rst``. ``flow/scripts/fit_rc.tcl``
 fits per-layer RC to the routed partition and writes ``flow/setup/rc_oot_subsector.tcl``, and
 ``flow/scripts/correlate.tcl`` compares the stages' estimates with the extraction. With the fitted values the derived

@@ -472,3 +472,58 @@ fill.
      - \-
      - the settings case's mixed road windows catch 98, 110 and 102 in its ``DROPPED`` read, and the survivors left
        (0, 1, 8 and 100 in the partition, 14 and 109 in the top) reach no port (``mutant_survivors.rst``)
+   * - 42
+     - top
+     - GDS
+     - +0.056
+     - 0
+     - +0.086 / +0.062
+     - 0
+     - 0
+     - 358,498
+     - commit ebb398f: run 32's routed database through the ECO stage, which gives the ``bc0`` register's input a
+       delay cell named in ``flow/eco/oot_trigger.tcl``; one ECO round, 0 DRC markers, 0 antenna violations; the
+       partition's ECO stage wrote a byte-identical database, so its GDS is run 29's (``top_eco.rst``)
+   * - 43
+     - top
+     - sign-off
+     - +0.056
+     - 0
+     - +0.062 at the worst corner
+     - 0
+     - 0
+     - 358,498
+     - whole ``signoff run --record`` of run 42, configuration and bench of commit ebb398f: SIGNOFF PASS, 30 checks
+       (``top_eco.rst``)
+   * - 44
+     - partition
+     - sign-off
+     - +0.092
+     - 0
+     - +0.054 at the worst corner
+     - 0
+     - 0
+     - 556,244
+     - whole ``signoff run --record`` of run 29's GDS with the bench of commit ebb398f: SIGNOFF PASS, 29 checks,
+       survivors 0, 1, 8 and 100 (``top_eco.rst``)
+   * - 45
+     - both, flat
+     - timing
+     - +0.056
+     - 0
+     - +0.095 / +0.047
+     - \-
+     - \-
+     - \-
+     - ``tests/flat/run.sh`` on runs 42 and 29: FLAT PASS, every mode and corner at both references
+       (``flat_reference.rst``)
+   * - 46
+     - top
+     - scan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make check-scan-oot_trigger`` on run 42's netlist: SCAN PASS, 40 chains, 11,454 flops

@@ -57,3 +57,21 @@ scan_shift  fast    all         28.088     -0.008    28.088           0.098
 Against the top's registers every mode and corner meets, and no path across a partition boundary is worse flat than
 the top's sign-off reads it. Against all registers the ``bc0`` path still misses. A delay cell on that input would
 close both readings. It has not been added, because the layout of run 32 is under sign-off, so the miss stays listed.
+
+After the ECO
+-------------
+
+The top's ECO stage now gives the ``bc0`` register's input a ``sg13g2_dlygate4sd3_1`` (run 42, ``flow/eco/oot_trigger.tcl``).
+Run 45 times that layout with the same script: every row passes, and the summary ends in ``FLAT PASS``.
+
+=========== ======= =========== ========== ========= ================ ===============
+Mode        Corner  Reference   Setup WS   Hold WS   Boundary setup   Boundary hold
+=========== ======= =========== ========== ========= ================ ===============
+func        slow    all         0.056      0.095     2.070            0.152
+func        fast    all         3.430      0.047     3.430            0.098
+scan_shift  slow    all         25.895     0.095     25.895           0.151
+scan_shift  fast    all         28.088     0.047     28.088           0.098
+=========== ======= =========== ========== ========= ================ ===============
+
+The ``top`` rows are the same as before the ECO to the picosecond. The ``bc0`` path is no longer among the 20 worst hold
+paths of ``clk_core`` at either reference, so its new slack was not read off.

@@ -14,7 +14,7 @@ oot_subsector,synth_cells,34089
 oot_subsector,timed_endpoints,14400
 oot_subsector,wire_length_um,2.84595e+06
 oot_trigger,bench_cycles_per_crossing,3
-oot_trigger,cell_area_um2,358476
+oot_trigger,cell_area_um2,358498
 oot_trigger,core_area_um2,1.08933e+07
 oot_trigger,die_area_um2,1.08977e+07
 oot_trigger,excepted_endpoints,4108
@@ -22,8 +22,8 @@ oot_trigger,exceptions,10
 oot_trigger,hold_slack_ns,0.062299
 oot_trigger,max_delays_ns,89.9002
 oot_trigger,period_ns,8.3167
-oot_trigger,power_mw,243.564
-oot_trigger,setup_slack_ns,0.056291
+oot_trigger,power_mw,243.565
+oot_trigger,setup_slack_ns,0.056288
 oot_trigger,synth_cells,16228
 oot_trigger,timed_endpoints,14029
 oot_trigger,wire_length_um,2.05126e+06

@@ -8,16 +8,15 @@ four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 sing
 
 ![Routed top level: four partitions on the west, the PLL keep-out in the south-east](runs/oot_trigger_final.png)
 
-**Status: both levels pass sign-off; the design is not yet signed off as a whole.** The partition is built to GDS from
-commit bf316a7 (run 29 in `runs/README.rst`) and its whole `signoff run` gives SIGNOFF PASS: setup +0.092 ns, hold
-+0.054 ns, clock slew 90 ps, 54.3 mW, static IR 0.033%. The top is routed to GDS on that partition's views (run 32), and
-its whole `signoff run` on the configuration of commit a4b4d74 gives SIGNOFF PASS (run 36): setup +0.056 ns, hold
-+0.062 ns, 243.6 mW with the partitions, DRC and LVS clean. Of the project's own checks, scan passes on both final
-netlists (run 38), and flat timing meets every mode and corner when the port budgets count from the top's registers, as
-the top's sign-off counts them, but misses hold by 0.097 ns on one input path (`bc0`) when they count from all
-registers (run 37). That miss, the RC correlation targets and the locked cell counts are listed in `signoff/pending`.
-The figures come from layouts built before commit 2d9b07a, which fixed the ECO stage's hold mending; neither level ran
-an ECO round, so the fix changes neither layout, but `make final` runs both ECO stages again.
+**Status: both levels pass sign-off, and the project's own checks pass.** The partition is built to GDS from commit
+bf316a7 (run 29 in `runs/README.rst`); the top is routed on that partition's views (run 32) and closed by an ECO round
+that delays the crossing-zero marker into its register (run 42, commit ebb398f). On the layouts and bench of commit
+ebb398f, the whole `signoff run` gives SIGNOFF PASS at both levels (runs 43 and 44): partition setup +0.092 ns, hold
++0.054 ns, 54.3 mW, static IR 0.033%; top setup +0.056 ns, hold +0.062 ns, 243.6 mW with the partitions, DRC and LVS
+clean. Flat timing across both levels passes every mode and corner (run 45), and the scan simulation passes on both final
+netlists (runs 38 and 46). Two targets that `signoff` does not judge are still missed and listed in `signoff/pending`:
+the RC correlation and the locked cell counts. These figures come from the build folder, stage by stage; a `make
+signoff` from a clean checkout has not yet completed.
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
@@ -35,14 +34,14 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns, top +0.056 ns (sign-off); flat +0.056 ns | runs 29 and 36; flat run 37 on run 32 |
-| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat +0.047 ns against the top's reference registers, -0.097 ns on one input path against all registers | runs 29 and 36; flat run 37 on run 32 (`runs/flat_reference.rst`) |
-| clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 29 and 36 |
-| static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 29 and 36 |
-| DRC and LVS | clean, no waiver | clean at both levels | runs 29 and 36 |
-| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.8%, top 40.6% (fitted RC) | `runs/rc_correlation.rst` |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.092 ns, top +0.056 ns (sign-off); flat +0.056 ns | runs 44 and 43; flat run 45 |
+| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.062 ns (sign-off); flat +0.047 ns against the top's registers and against all registers | runs 44 and 43; flat run 45 (`runs/flat_reference.rst`) |
+| clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 44 and 43 |
+| static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 44 and 43 |
+| DRC and LVS | clean, no waiver | clean at both levels | runs 44 and 43 |
+| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.8%, top 47.5% (each with its own fitted RC) | `runs/rc_correlation.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 147 ps, top 271 ps (platform RC) | `runs/rc_correlation.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 29), top SIGNOFF PASS (run 36) | `runs/top_signoff_pass.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS (runs 44 and 43, commit ebb398f) | `runs/top_eco.rst` |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
