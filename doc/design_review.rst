@@ -56,13 +56,15 @@ says so.
      - A registered ``scan_en`` lags the partition's chains by two edges.
      - serious
      - ``scan_en`` and ``scan_mode`` reach the partitions unregistered, and scan ports are plain chain stages.
-     - Scan shift simulation of each level's netlist (not yet run); the floorplan check traces every chain from
-       ``scan_in`` to ``scan_out`` of the placed partition
+     - Scan shift and capture simulation of both levels' final netlists (``tests/scan/run.sh``, runs 38 and 46 of
+       ``runs/README.rst``); the floorplan check traces every chain from ``scan_in`` to ``scan_out`` of the placed
+       partition
    * - R7
      - With W = 2,520 um the gap between the partitions and the keep-out is 20 um, 82 tracks for about 200 signals.
      - serious
      - A gap of at least 80 um, so ``30 + partition width + 80 <= 2W/3``.
-     - Floorplan check in CI measures the gap; global route of the top (not yet run)
+     - Floorplan check in CI measures the gap; the top's global route ends without overflow (run 31) and its detailed
+       route without a DRC marker (runs 32 and 42)
    * - R8
      - A control reset or an AXI write changes the core copies in the middle of a crossing.
      - minor
@@ -85,7 +87,7 @@ says so.
      - Link ports pass the top unregistered and are registered once in the receivers. The top's few link-domain flip-flops
        get their own chain.
      - Floorplan check in CI: every chain of the placed partition on one clock domain, at most 600 flip-flops, and every
-       scan flip-flop on a chain (the top's chains are checked when the top is placed)
+       scan flip-flop on a chain; the top's chains by the scan simulation of its final netlist (run 46)
    * - S1
      - One hypothesis per partition and crossing loses a slow muon when a prompt muon is also present.
      - serious
@@ -101,16 +103,17 @@ says so.
      - serious
      - Settings are staged and committed together, and frames are sent not ready for the frame latency plus two crossings
        after each load.
-     - ``settings``
+     - ``settings`` (also one commit of both road windows, which a crossing processed with a mix of the two would show
+       in ``DROPPED``)
    * - S4
      - The skew between the ``clk_core`` and ``clk_ctrl`` pins is seen by no sign-off check.
      - serious
      - The chip must hold the pins within 0.3 ns, and this figure is added to the setup and hold uncertainty of every path
        between the two clocks.
-     - The functional constraints of both levels; sign-off timing (not yet run on a routed layout)
+     - The functional constraints of both levels; sign-off timing of both routed levels (runs 43 and 44)
    * - S5
      - An asynchronous control reset changes the settings while ``clk_core`` samples them.
      - serious
      - The settings are cleared synchronously by a control reset synchronized on both edges, so the change is a timed
        transfer.
-     - ``ctrl_reset``; sign-off crossings check (not yet run)
+     - ``ctrl_reset``; sign-off crossings check of both levels (runs 43 and 44)
