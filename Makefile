@@ -27,7 +27,6 @@ help:
 	@echo "  final                       both levels to GDS, the top on the routed partition's views"
 	@echo "  check-floorplan-LEVEL       floorplan and scan check of the placed level"
 	@echo "  test-floorplan-LEVEL        the check on the bad cases in tests/cases/floorplan_*, which must fail"
-	@echo "  test-eco-mend               hold mending of the ECO stage on the partition's ECO database"
 	@echo "  ci-flow                     the partition through placement, its check and its bad case"
 	@echo "  ci                          the checks that run on every landing"
 	@echo ""
@@ -73,18 +72,6 @@ ci-scan: ci-flow
 $(foreach level,$(LEVELS),check-scan-$(level)):
 	SCAN_DIR=$(BUILD)/scan/$(@:check-scan-%=%) tests/scan/run.sh $(@:check-scan-%=%) $(BUILD)/$(@:check-scan-%=%)/final.v \
 	  $(if $(filter check-scan-$(TOP),$@),$(BUILD)/$(PARTITION)/final.v)
-
-# Mend hold on the partition's ECO database with the hold uncertainty raised, once at the stage's setup floor and
-# once with a floor that leaves some endpoints alone. Nothing is saved.
-.PHONY: test-eco-mend
-test-eco-mend:
-	env $(call STAGE_ENV,$(PARTITION)) MEND_DEPTH=0.03 $(OPENROAD) -no_init -no_splash -exit tests/eco/mend_hold.tcl \
-	  > $(BUILD)/$(PARTITION)/logs/test_eco_mend.log 2>&1 || { tail -n 20 $(BUILD)/$(PARTITION)/logs/test_eco_mend.log; exit 1; }
-	grep -E '^(mend|MEND)' $(BUILD)/$(PARTITION)/logs/test_eco_mend.log
-	env $(call STAGE_ENV,$(PARTITION)) MEND_DEPTH=0.03 MEND_SETUP_FLOOR=10 $(OPENROAD) -no_init -no_splash -exit \
-	  tests/eco/mend_hold.tcl > $(BUILD)/$(PARTITION)/logs/test_eco_mend_floor.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(PARTITION)/logs/test_eco_mend_floor.log; exit 1; }
-	grep -E '^(mend|MEND)' $(BUILD)/$(PARTITION)/logs/test_eco_mend_floor.log
 
 # Sign-off's early checks: the partition on its placed database, the top on its netlist
 ci-early: ci-early-$(PARTITION) ci-early-$(TOP)

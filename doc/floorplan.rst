@@ -144,7 +144,7 @@ what the estimates missed in up to two rounds; an ECO stage on the routed databa
 The settings are each level's (``flow/floorplan/<level>.tcl``).
 
 The ECO stage gives any hold endpoint that repair leaves short a ``sg13g2_dlygate4sd3_1`` on its own load pin, where its
-setup slack is at least 1.5 ns (``make test-eco-mend``). A level can also name load pins in ``flow/eco/<level>.tcl``,
+setup slack is at least 1.5 ns. A level can also name load pins in ``flow/eco/<level>.tcl``,
 which get the same delay cell in the first ECO round, met or not. The top names the input of the ``bc0`` register,
 because flat timing reads the port budgets against a clock arrival 0.7 ns earlier than the top's own
 (``runs/flat_reference.rst``). That file is an input of the level's ECO stage alone, so a change to it reruns only the

@@ -447,7 +447,7 @@ fill.
      - \-
      - \-
      - \-
-     - ``make test-eco-mend`` on run 29's ECO database with the hold uncertainty raised: the ECO stage's hold mending
+     - the ECO stage's hold mending exercised on run 29's ECO database with the hold uncertainty raised: the ECO stage's hold mending
        crashed OpenROAD at its second endpoint; fixed, 14 of 14 endpoints mended, and 8 with a raised setup floor
        (``eco_hold_mend.rst``)
    * - 40

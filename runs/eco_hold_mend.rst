@@ -3,9 +3,10 @@ ECO hold mending
 
 The ECO stage gives each hold endpoint that ``repair_timing -hold`` leaves short a ``sg13g2_dlygate4sd3_1`` on its own
 load pin, where the endpoint's setup slack at slow is at least 1.5 ns. Neither level has needed an ECO round (runs 29
-and 32 stop before the first round), so the procedure had never run. Run 39 exercises it on the partition's ECO
-database with ``make test-eco-mend`` (``tests/eco/mend_hold.tcl``), which takes the procedure and its settings from the
-stage script itself.
+and 32 stop before the first round), so the procedure had never run. Run 39 exercised it on the partition's ECO
+database with a script that took the procedure and its settings from the stage script itself (``tests/eco/mend_hold.tcl``
+of commit 2d9b07a). The repository keeps no tests of its build scripts, so that script was removed once the fix had
+been shown.
 
 Cause and fix
 -------------
