@@ -27,6 +27,8 @@ help:
 	@echo "  final                       both levels to GDS, the top on the routed partition's views"
 	@echo "  check-floorplan-LEVEL       floorplan and scan check of the placed level"
 	@echo "  test-floorplan-LEVEL        the check on the bad cases in tests/cases/floorplan_*, which must fail"
+	@echo "  check-scan-LEVEL            scan shift and capture simulation of the level's final netlist"
+	@echo "  signoff                     everything to GDS, then signoff run at both levels and the own checks"
 	@echo "  ci-flow                     the partition through placement, its check and its bad case"
 	@echo "  ci                          the checks that run on every landing"
 	@echo ""
