@@ -63,9 +63,36 @@ views-$(PARTITION): finish-$(PARTITION)
 # routed views first: to try the top before the partition is routed, or while the partition is built again.
 TOP_KEEP_VIEWS ?=
 ifeq ($(TOP_KEEP_VIEWS),)
-ifneq ($(filter cts-$(TOP) route-$(TOP) eco-$(TOP) finish-$(TOP) final,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-$(TOP) route-$(TOP) eco-$(TOP) finish-$(TOP) final signoff handoff,$(MAKECMDGOALS)),)
 floorplan-$(TOP): views-$(PARTITION)
 endif
 endif
 
 final: finish-$(PARTITION) views-$(PARTITION) finish-$(TOP)
+
+# Views of the routed top for chip integration, one corner a session. The top's constraints give every input a
+# driving cell, which write_timing_model would count into every arc, so the views read a copy without that line.
+TOP_VIEWS_SDC := $(BUILD)/$(TOP)/views.sdc
+views-$(TOP): finish-$(TOP)
+	@test $$(grep -c '^set_driving_cell ' $(call SDC,$(TOP))) -eq 1 || { echo "$(TOP) views: expected one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell ' $(call SDC,$(TOP)) > $(TOP_VIEWS_SDC).new
+	cmp -s $(TOP_VIEWS_SDC).new $(TOP_VIEWS_SDC) && rm $(TOP_VIEWS_SDC).new || mv $(TOP_VIEWS_SDC).new $(TOP_VIEWS_SDC)
+	$(call run_stage,$(TOP),views,$(BUILD)/$(TOP)/views_slow.spef,CORNER=slow SDC_FILE=$(TOP_VIEWS_SDC),_slow)
+	$(call run_stage,$(TOP),views,$(BUILD)/$(TOP)/views_fast.spef,CORNER=fast SDC_FILE=$(TOP_VIEWS_SDC),_fast)
+	$(call run_stage,$(TOP),views,$(BUILD)/$(TOP)/views_typ.spef,CORNER=typ SDC_FILE=$(TOP_VIEWS_SDC),_typ)
+
+# Hand-off views of the block: GDS, LEF, Liberty at each corner, both levels' netlists and SPEF, and the constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff views-$(TOP)
+handoff: final views-$(TOP)
+	@mkdir -p $(HANDOFF)
+	cp -p $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
+	cp -p $(BUILD)/$(TOP)/views_routed/$(TOP).lef $(HANDOFF)/
+	$(foreach corner,slow fast typ,cp -p $(BUILD)/$(TOP)/views_routed/$(TOP)_$(corner).lib $(HANDOFF)/;)
+	$(foreach level,$(LEVELS),cp -p $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v;)
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp -p $(BUILD)/$(level)/final_$(corner).spef \
+	  $(HANDOFF)/$(level)_$(corner).spef;) cp -p $(BUILD)/$(level)/views_typ.spef $(HANDOFF)/$(level)_typ.spef;)
+	cp -p constraints/$(TOP).func.sdc constraints/$(TOP).scan_shift.sdc $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
+	@ls -l $(HANDOFF)
+

@@ -527,3 +527,15 @@ fill.
      - \-
      - \-
      - ``make check-scan-oot_trigger`` on run 42's netlist: SCAN PASS, 40 chains, 11,454 flops
+   * - 47
+     - top
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make handoff`` on run 42: the top's LEF and its Liberty at slow, fast and typical, one corner a session from its
+       constraints without the driving cell (19 s each), with GDS, netlists, SPEF and constraints in ``build/handoff``
+       (``doc/integration.rst``)

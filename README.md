@@ -56,6 +56,7 @@ project's sign-off and which the project needs but does not contain.
 | `bash .ci/run` (runs `make ci`) | the test command: model tests, four-state power-up check, cell-list cases, sign-off's function checks of both levels (bench, coverage, mutants), the partition through placement with its floorplan and scan checks, and sign-off's early checks (about 22 minutes) |
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of both levels, the partition first |
 | `make final` | clock tree, routing, fill, GDS and the partition's views, then the top on them |
+| `make handoff` | both levels to GDS, the top's LEF and Liberty at each corner, and the hand-off views in `build/handoff` (`doc/integration.rst`) |
 | `make signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing) |
 | `make help` | every target |
 
