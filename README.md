@@ -68,5 +68,6 @@ project's sign-off and which the project needs but does not contain.
 - `doc/interface.rst`: ports, registers and ordering rules.
 - `doc/floorplan.rst`: floorplan, pins, read margin, power grid, clocking and stage margins.
 - `doc/constraints.rst`: the constraints by mode, budgets and exceptions.
+- `doc/integration.rst`: what the chip provides around the block, and the hand-off views.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the run table and the records of runs that decided something.
