@@ -48,8 +48,9 @@ $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
 finish-$(TOP): finish-$(PARTITION)
 
 # Views of the routed partition, one corner a session, copied over the placement views that the top reads. Each
-# session is stamped by its SPEF, since the placement views' stamps carry the Liberty files' names.
-views-$(PARTITION): finish-$(PARTITION)
+# session is stamped by its SPEF, since the placement views' stamps carry the Liberty files' names. The placement
+# views come first, so that in a clean build they cannot overwrite the copy later in the same make.
+views-$(PARTITION): finish-$(PARTITION) abstract-$(PARTITION)
 	$(call run_stage,$(PARTITION),views,$(BUILD)/$(PARTITION)/views_slow.spef,CORNER=slow,_slow)
 	$(call run_stage,$(PARTITION),views,$(BUILD)/$(PARTITION)/views_fast.spef,CORNER=fast,_fast)
 	$(call run_stage,$(PARTITION),views,$(BUILD)/$(PARTITION)/views_typ.spef,CORNER=typ,_typ)
