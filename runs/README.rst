@@ -539,3 +539,26 @@ fill.
      - ``make handoff`` on run 42: the top's LEF and its Liberty at slow, fast and typical, one corner a session from its
        constraints without the driving cell (19 s each), with GDS, netlists, SPEF and constraints in ``build/handoff``
        (``doc/integration.rst``)
+   * - 48
+     - both
+     - sign-off build
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make signoff`` in a fresh clone at commit ebb398f: partition byte-identical to the main build, then the top
+       placed on the partition's placement views, which a clean build wrote over the routed copy; stopped, fixed in
+       0ecfa7f and c3b1d0d (``release_signoff.rst``)
+   * - 49
+     - both
+     - sign-off
+     - +0.056
+     - 0
+     - +0.062 at the worst corner
+     - 0
+     - 0
+     - 358,498
+     - run 48's folder resumed at 6512d54: the top rebuilt on the routed views, equal to run 42; SIGNOFF PASS at both
+       levels, XCHECK, SCAN (both levels) and FLAT PASS (``release_signoff.rst``)

@@ -15,8 +15,10 @@ ebb398f, the whole `signoff run` gives SIGNOFF PASS at both levels (runs 43 and 
 +0.054 ns, 54.3 mW, static IR 0.033%; top setup +0.056 ns, hold +0.062 ns, 243.6 mW with the partitions, DRC and LVS
 clean. Flat timing across both levels passes every mode and corner (run 45), and the scan simulation passes on both final
 netlists (runs 38 and 46). Two targets that `signoff` does not judge are still missed and listed in `signoff/pending`:
-the RC correlation and the locked cell counts. These figures come from the build folder, stage by stage; a `make
-signoff` from a clean checkout has not yet completed.
+the RC correlation and the locked cell counts. `make signoff` in a fresh clone (runs 48 and 49) rebuilt both levels
+to the same databases and passed every step: both sign-off runs, the four-state check, both scan simulations and flat
+timing. It kept the partition from a first start at ebb398f, which a Makefile fault had stopped, so no single run from
+a clean checkout of the current commit has been made (`runs/release_signoff.rst`).
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
