@@ -28,6 +28,7 @@ help:
 	@echo "  check-floorplan-LEVEL       floorplan and scan check of the placed level"
 	@echo "  test-floorplan-LEVEL        the check on the bad cases in tests/cases/floorplan_*, which must fail"
 	@echo "  check-scan-LEVEL            scan shift and capture simulation of the level's final netlist"
+	@echo "  check-antenna               antenna check of the top's GDS read flat, across the partitions' edges"
 	@echo "  signoff                     everything to GDS, then signoff run at both levels and the own checks"
 	@echo "  ci-flow                     the partition through placement, its check and its bad case"
 	@echo "  ci                          the checks that run on every landing"
@@ -39,9 +40,9 @@ help:
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-xcheck ci-scan ci-early $(foreach level,$(LEVELS),ci-signoff-$(level) ci-early-$(level))
+.PHONY: ci ci-model ci-xcheck ci-scan ci-early ci-antenna check-antenna $(foreach level,$(LEVELS),ci-signoff-$(level) ci-early-$(level))
 
-CI_STEPS = ci-model ci-xcheck check-cells-cases ci-signoff-$(PARTITION) ci-signoff-$(TOP) ci-flow ci-scan ci-early-$(PARTITION) \
+CI_STEPS = ci-model ci-xcheck ci-antenna check-cells-cases ci-signoff-$(PARTITION) ci-signoff-$(TOP) ci-flow ci-scan ci-early-$(PARTITION) \
   ci-early-$(TOP)
 ci: $(CI_STEPS)
 
@@ -59,6 +60,11 @@ ci-model:
 # Simulate power-up in four states and measure the read-to-write bound
 ci-xcheck:
 	XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh
+
+# The antenna check on its cases: a gate with a diode beside it passes, one without or with a diode joined only
+# through Metal3 fails
+ci-antenna:
+	ANTENNA_DIR=$(BUILD)/antenna tests/antenna/run.sh --cases
 
 # Sign-off's function checks of each level on the RTL
 $(foreach level,$(LEVELS),ci-signoff-$(level)):
@@ -94,3 +100,8 @@ signoff: final
 	SCAN_DIR=$(BUILD)/scan/$(PARTITION) tests/scan/run.sh $(PARTITION) $(BUILD)/$(PARTITION)/final.v
 	SCAN_DIR=$(BUILD)/scan/$(TOP) tests/scan/run.sh $(TOP) $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
 	FLAT_DIR=$(BUILD)/flat tests/flat/run.sh
+	$(MAKE) --no-print-directory check-antenna
+
+# Antenna check of the top's GDS with the partitions read flat (sign-off reads them through abstracts)
+check-antenna:
+	ANTENNA_DIR=$(BUILD)/antenna/$(TOP) tests/antenna/run.sh $(BUILD)/$(TOP)/final.gds $(TOP)
