@@ -16,13 +16,15 @@ set_max_transition $flow_max_slew [current_design]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Protect the partitions' pins, whose abstract has no antenna values
+# Diodes at the input ports, or at the partitions' pins
 if {$design eq "oot_trigger"} {
     protect_partition_pins
-    detailed_placement
-    connect_supplies
-    check_supplies
+} else {
+    protect_input_ports
 }
+detailed_placement
+connect_supplies
+check_supplies
 
 # Route globally with the platform's layer adjustments
 set ::env(MIN_ROUTING_LAYER) $min_routing_layer
@@ -94,8 +96,8 @@ if {$overflow > 0 || $setup_wns < -$grt_setup_tolerance} {
     utl::error FLW 50 [format "global route not fit for detailed routing: overflow %d, setup WNS %.3f ns" $overflow $setup_wns]
 }
 
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 3
+# Repair antennas on the global routes, within the margin
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_margin
 check_placement -verbose -report_file_name $report_dir/route_violations.rpt
 connect_supplies
 
