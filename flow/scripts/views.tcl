@@ -58,10 +58,14 @@ proc net_metal_areas {net} {
 }
 
 # Add the pins' antenna values to the abstract, which write_abstract_lef leaves out: the gate and diffusion areas
-# that each pin's net reaches inside the block, from the cells' LEF, and the net's metal inside the block. Without
+# that each pin's net reaches inside the block, from the cells' and the partition's LEF, and the net's metal inside the
+# block. Without
 # them a level above counts no gate behind an input, and its checker passes nets that break the rule in the GDS.
-proc add_lef_antenna_values {lef cell_lef} {
-    set cells [lef_antenna_values $cell_lef]
+proc add_lef_antenna_values {lef cell_lefs} {
+    set cells [dict create]
+    foreach cell_lef $cell_lefs {
+        set cells [dict merge $cells [lef_antenna_values $cell_lef]]
+    }
     set additions [dict create]
     set unknown {}
     foreach bterm [[block] getBTerms] {
@@ -128,7 +132,11 @@ proc add_lef_antenna_values {lef cell_lef} {
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    add_lef_antenna_values $views/$design.lef $platform_dir/lef/sg13g2_stdcell.lef
+    set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+    if {$design eq "oot_trigger"} {
+        lappend cell_lefs $::partition_views/$::partition_master.lef
+    }
+    add_lef_antenna_values $views/$design.lef $cell_lefs
     puts "Wrote $views/$design.lef"
 }
 

@@ -2,8 +2,8 @@
 """Judge the report of the antenna check (tests/antenna/run.sh): list every marker with its ratio and fail on any.
 
 A marker's figure is the cumulative ratio of its rule: sum_m1_m2 for Ant.b_Metal2, sum_v1_v2 for Ant.d_Via2 and so
-on, as the deck names them; the kit's limit comes with the rule's description. A gate shape (one for each transistor) flagged at several levels is
-listed once, at its highest ratio.
+on, as the deck names them; the kit's limit comes with the rule's description. A gate shape (one for each transistor)
+flagged at several levels is listed once, at its highest ratio.
 """
 import re
 import sys
