@@ -16,6 +16,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${ANTENNA_DIR:-$root/build/antenna}
+mkdir -p "$out" && out=$(cd "$out" && pwd) || { echo "ANTENNA FAIL cannot make $out"; exit 1; }
 threads=${ANTENNA_THREADS:-4}
 limit=${ANTENNA_TIMEOUT:-7200}
 deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -46,6 +47,9 @@ check() {
   local gds=$1 top=$2 dir=$3
   [ -f "$gds" ] || { echo "ANTENNA FAIL no layout $gds"; return 1; }
   mkdir -p "$dir" || return 1
+  # The deck writes a relative report path beside the layout: give it absolute paths
+  gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+  dir=$(cd "$dir" && pwd)
   make_deck "$dir/strict.drc"
   rm -f "$dir/antenna.lyrdb"
   echo "antenna: $gds ($top), $threads threads, limit ${limit} s, log in $dir/antenna.log"
@@ -78,6 +82,7 @@ if [ "${1:-}" = "--cases" ]; then
   timeout "$limit" klayout -b -r "$deck_dir/antenna.drc" -rd input="$cases/antenna_late.gds" -rd topcell=antenna_case \
     -rd report="$cases/kit/antenna.lyrdb" -rd threads="$threads" > "$cases/kit/antenna.log" 2>&1 \
     || fail "the kit's deck did not run on the late case"
+  [ -s "$cases/kit/antenna.lyrdb" ] || fail "the kit's deck wrote no report on the late case"
   "$python" "$root/tests/antenna/judge.py" "$cases/kit/antenna.lyrdb" \
     || fail "the kit's own deck flags the late case, so the case shows nothing about the edits"
   echo "ANTENNA CASES PASS (good passed, bad and late failed, the kit's deck passed late)"
