@@ -16,7 +16,7 @@ set_max_transition $flow_max_slew [current_design]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Diodes at the input ports, or at the partitions' pins
+# Diodes at the input ports, or beside the gates that the partitions drive
 if {$design eq "oot_trigger"} {
     protect_partition_pins
 } else {

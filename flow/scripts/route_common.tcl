@@ -397,8 +397,9 @@ proc protect_input_ports {} {
     puts "Input port antenna diodes: $index"
 }
 
-# Put a diode beside each input of a partition and beside each gate that a partition drives. The partition's own
-# diodes at its inputs, which its LEF states, cover its gates; these add a diode at the top's end of the wire.
+# Put a diode beside each gate that a partition drives. The partition's own diodes at its input ports, which its LEF
+# states, cover its inputs: diodes that the top put beside those pins crowded the strip along the partitions, and the
+# global route after repair overflowed 16 times at the south partition's east pins with them (run 52).
 proc protect_partition_pins {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
@@ -409,14 +410,10 @@ proc protect_partition_pins {} {
         if {[[$inst getMaster] getName] ne $::partition_master} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                lappend places [list $net {*}[lrange [$iterm getAvgXY] 1 2]]
-            } elseif {[$iterm isOutputSignal]} {
-                foreach sink [net_sinks $net] {
-                    if {![[[$sink getInst] getMaster] isBlock]} {
-                        lappend places [list $net {*}[lrange [$sink getAvgXY] 1 2]]
-                    }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+            foreach sink [net_sinks $net] {
+                if {![[[$sink getInst] getMaster] isBlock]} {
+                    lappend places [list $net {*}[lrange [$sink getAvgXY] 1 2]]
                 }
             }
         }
