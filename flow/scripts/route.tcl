@@ -16,15 +16,16 @@ set_max_transition $flow_max_slew [current_design]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Diodes at the input ports, or beside the gates that the partitions drive
-if {$design eq "oot_trigger"} {
-    protect_partition_pins
-} else {
+# Diodes at the partition's input ports. The top puts none at the partitions' pins: their LEF states the diodes at
+# their inputs and the drivers' diffusion at their outputs, and the checker repairs the top's nets with them. Diodes
+# that the top put beside every gate that a partition drives crowded the strip along the partitions, where the global
+# route after repair overflowed once with them (run 52).
+if {$design ne "oot_trigger"} {
     protect_input_ports
+    detailed_placement
+    connect_supplies
+    check_supplies
 }
-detailed_placement
-connect_supplies
-check_supplies
 
 # Route globally with the platform's layer adjustments
 set ::env(MIN_ROUTING_LAYER) $min_routing_layer

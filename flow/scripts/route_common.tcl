@@ -397,39 +397,6 @@ proc protect_input_ports {} {
     puts "Input port antenna diodes: $index"
 }
 
-# Put a diode beside each gate that a partition drives. The partition's own diodes at its input ports, which its LEF
-# states, cover its inputs: diodes that the top put beside those pins crowded the strip along the partitions, and the
-# global route after repair overflowed 16 times at the south partition's east pins with them (run 52).
-proc protect_partition_pins {} {
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    if {$master eq "NULL"} {
-        utl::error FLW 51 "no sg13g2_antennanp in the libraries"
-    }
-    set places {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::partition_master} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-            foreach sink [net_sinks $net] {
-                if {![[[$sink getInst] getMaster] isBlock]} {
-                    lappend places [list $net {*}[lrange [$sink getAvgXY] 1 2]]
-                }
-            }
-        }
-    }
-    set index 0
-    foreach place $places {
-        lassign $place net x y
-        set diode [odb::dbInst_create [block] $master partition_antenna_$index]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr index
-    }
-    puts "Partition antenna diodes: $index"
-}
-
 # Split every clock net that drives more sinks than the fanout limit. The tree builder leaves a root with 16
 # leaf buffers where a compact sink region needs no buffers between its levels.
 proc split_clock_fanout {limit} {
