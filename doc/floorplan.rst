@@ -65,8 +65,8 @@ keep-out                                          930 um square
 bus gap                                           83.4 um
 ================================================  ===================
 
-The gap itself holds no cells beyond a strip of rows 24 um wide along the partitions' 2 um halo, which takes the cells
-that sit by the south partition's pins: a hard placement blockage covers the
+The gap itself holds no cells beyond a strip of rows 24 um wide along the partitions' 2 um halo, which takes the antenna
+diodes at the south partition's inputs and the registers that sit by its pins: a hard placement blockage covers the
 rest, from x 1,802.60 to 1,860.00 um and from the south edge to the keep-out's height, and the grid stage cuts the rows
 under it once their rails reach the TopMetal1 straps. Without it the global route after the repairs overflowed 50 times at
 the south partition's east pins, where the repairs were free to place cells; with it there is no overflow
@@ -161,12 +161,14 @@ platform's RC and the smaller margins, which with the repair on the extracted wi
 Antennas
 --------
 
-OpenROAD's abstract of a block has no antenna values, so a level's checker sees no gate behind a partition's input and
-the partition's checker none of the top's wires on it. The partition puts an ``sg13g2_antennanp`` beside the gate nearest
-each input port before global routing, so that its own low metal joins the diode whatever the top adds above the pin.
-The top puts no diodes of its own at the partitions' pins. Both levels repair antennas with a margin of 10% of the limit,
-at global route and after each detailed route. The views stage writes each pin's gate and diffusion areas, and the metal
-of its net inside the block, into the abstract (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``, ``ANTENNAPARTIALMETALAREA``),
-so the top's checker counts the partitions' gates and diodes; it leaves out the partial metal. ``tests/antenna/run.sh``
-checks the top's GDS with the partitions' cells in it against a copy of the kit's deck that counts a diode at a layer only
-where the metals up to that layer join it (``runs/antenna_flat.rst``).
+OpenROAD's abstract of a block has no antenna values, so the top's checker sees no gate behind a partition's input and
+the partition's checker none of the top's wires on it. The top puts an ``sg13g2_antennanp`` beside each partition input
+and beside each gate that a partition drives before global routing, and both levels repair antennas at global route
+and after detailed route. ``tests/antenna/run.sh`` checks the top's GDS with the partitions' cells in it against a copy
+of the kit's deck that counts a diode at a layer only where the metals up to that layer join it. On the signed-off
+layout (run 42) it fails: legalization moved the top's diodes up to 47 um from the pins and the router joined them from
+Metal4 and above, so six settings inputs carry the top's Metal4 without a diode (ratios up to 1,645 against 200), and
+two gates inside the partition stand at 218.3 and 200.7 (``runs/antenna_flat.rst``). Diodes inside the partition at its
+input ports, with antenna values in the abstracts, cleared the partition (run 52), but the top built on that partition
+missed setup by 0.48 ns, so the flow is back at the signed-off state and the fix is open.
+

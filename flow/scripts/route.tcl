@@ -16,12 +16,9 @@ set_max_transition $flow_max_slew [current_design]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Diodes at the partition's input ports. The top puts none at the partitions' pins: their LEF states the diodes at
-# their inputs and the drivers' diffusion at their outputs, and the checker repairs the top's nets with them. Diodes
-# that the top put beside every gate that a partition drives crowded the strip along the partitions, where the global
-# route after repair overflowed once with them (run 52).
-if {$design ne "oot_trigger"} {
-    protect_input_ports
+# Protect the partitions' pins, whose abstract has no antenna values
+if {$design eq "oot_trigger"} {
+    protect_partition_pins
     detailed_placement
     connect_supplies
     check_supplies
@@ -97,8 +94,8 @@ if {$overflow > 0 || $setup_wns < -$grt_setup_tolerance} {
     utl::error FLW 50 [format "global route not fit for detailed routing: overflow %d, setup WNS %.3f ns" $overflow $setup_wns]
 }
 
-# Repair antennas on the global routes, within the margin
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_margin
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 3
 check_placement -verbose -report_file_name $report_dir/route_violations.rpt
 connect_supplies
 

@@ -335,66 +335,40 @@ proc stream_out {def tech gds_files gds log} {
     puts "Wrote $gds"
 }
 
-# Antenna values of the pins of a LEF's macros: a dict of MACRO/PIN to a dict with the gate area (ANTENNAGATEAREA), the
-# diffusion area (ANTENNADIFFAREA) and the metal area inside the macro (ANTENNAPARTIALMETALAREA), each summed over its
-# layers, in um2
-proc lef_antenna_values {lef} {
-    set values [dict create]
-    set macro ""
-    set pin ""
-    set stream [open $lef]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
-            set macro $name
-            set pin ""
-        } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-            set pin $macro/$name
-            dict set values $pin [dict create gate 0.0 diff 0.0 metal 0.0]
-        } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && "$macro/$name" eq $pin} {
-            set pin ""
-        } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATEAREA|DIFFAREA|PARTIALMETALAREA)\s+([0-9.eE+-]+)} $line -> kind area]} {
-            set key [dict get {GATEAREA gate DIFFAREA diff PARTIALMETALAREA metal} $kind]
-            dict set values $pin $key [expr {[dict get $values $pin $key] + $area}]
-        }
-    }
-    close $stream
-    return $values
-}
-
-# Margin of the antenna repair, in percent of the limit. The kit's deck measures each gate from the layout, a little
-# off the library's values: a flop input at a ratio of 200.7 in the layout had passed the checker.
-set antenna_margin 10
-
-# Put a diode beside the nearest gate of each input port. A level above joins its wires to the port, and only a diode
-# that the block's own low metal joins covers them at every layer: the kit's deck counts a diode at a layer only where
-# the metals up to that layer reach it. Diodes that the level above puts outside reach the port from its own higher
-# metal, and an input 8 times over the limit in the GDS had passed every check.
-proc protect_input_ports {} {
+# Put a diode beside each input of a partition and beside each gate that a partition drives. The partition's
+# abstract has no antenna values, so the checker passes nets that break the rule in the GDS.
+proc protect_partition_pins {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
         utl::error FLW 51 "no sg13g2_antennanp in the libraries"
     }
-    set index 0
-    foreach bterm [[block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        lassign [lrange [$bterm getFirstPinLocation] 1 2] pin_x pin_y
-        set nearest ""
-        foreach sink [net_sinks $net] {
-            lassign [lrange [$sink getAvgXY] 1 2] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $x $y]
+    set places {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                lappend places [list $net {*}[lrange [$iterm getAvgXY] 1 2]]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach sink [net_sinks $net] {
+                    if {![[[$sink getInst] getMaster] isBlock]} {
+                        lappend places [list $net {*}[lrange [$sink getAvgXY] 1 2]]
+                    }
+                }
             }
         }
-        if {$nearest eq ""} continue
-        set diode [odb::dbInst_create [block] $master port_antenna_$index]
+    }
+    set index 0
+    foreach place $places {
+        lassign $place net x y
+        set diode [odb::dbInst_create [block] $master partition_antenna_$index]
         [$diode findITerm A] connect $net
-        $diode setLocation [lindex $nearest 1] [lindex $nearest 2]
+        $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         incr index
     }
-    puts "Input port antenna diodes: $index"
+    puts "Partition antenna diodes: $index"
 }
 
 # Split every clock net that drives more sinks than the fanout limit. The tree builder leaves a root with 16
@@ -530,15 +504,11 @@ proc unroute_changed {snapshot} {
     puts "Nets unrouted for the repair: $count of [dict size $nets] changed"
 }
 
-# Route in detail, then repair the antennas that remain within the margin and route again, twice at most
+# Route in detail, then repair the antennas that remain and route again, twice at most
 proc route_in_detail {report_dir build_dir} {
     detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
-    for {set round 1} {$round <= 2} {incr round} {
-        set diodes [count_masters sg13g2_antennanp]
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::antenna_margin
-        set added [expr {[count_masters sg13g2_antennanp] - $diodes}]
-        puts "Antenna repair after detailed route, round $round: $added diodes"
-        if {$added == 0} break
+    for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1
         connect_supplies
         detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
     }
