@@ -80,4 +80,8 @@ Not covered
 
 Sign-off did not check metal and active density, which the chip's fill must bring into range. It did not check antennas
 on the partitions' inputs from the top's side, for want of antenna data in the partitions' abstract. The top places an
-antenna diode beside each of them instead.
+antenna diode beside each of them, but the project's flat antenna check (run 51, ``runs/antenna_flat.rst``) finds eight
+gates over the kit's ratio of 200 in the block's GDS: six partition settings inputs, up to a ratio of 1,645.7, whose
+diodes the router joined only from Metal4 and above, and two gates inside the partition at 218.3 and 200.7. That is an
+open fault of this layout. The block's LEF carries no antenna values; treat every input as an unprotected gate and put a
+diode on each input net that the chip's own low metal joins near the pin.

@@ -562,3 +562,50 @@ fill.
      - 358,498
      - run 48's folder resumed at 6512d54: the top rebuilt on the routed views, equal to run 42; SIGNOFF PASS at both
        levels, XCHECK, SCAN (both levels) and FLAT PASS (``release_signoff.rst``)
+   * - 50
+     - partition
+     - routing (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make signoff`` in a fresh clone at commit cde3117, stopped during the partition's routing once run 51 had called
+       for a change to the flow
+   * - 51
+     - top
+     - antenna check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``tests/antenna/run.sh`` on run 42's GDS (14 minutes, 4 threads): ANTENNA FAIL, 16 gate shapes of eight gates,
+       six partition settings inputs up to a ratio of 1,645.7 and two gates inside the partition at 218.3 and 200.7,
+       against 200 (``antenna_flat.rst``)
+   * - 52
+     - both
+     - partition final; top routed
+     - partition +0.106; top -0.484
+     - top -5.867
+     - partition +0.127 / +0.055; top +0.138 / +0.052
+     - 0
+     - 0
+     - partition 556,770
+     - diodes at the partition's input ports and antenna values in the abstracts (commits 9d676c3 to d90bc54): the
+       partition passed the antenna deck alone and 29 sign-off checks (``record`` failed on run 29's figures); the top's
+       global route after repair overflowed 16 times, then once, then routed with setup -0.484 ns after two extracted
+       rounds, and its ECO stopped at RSZ-0074; the flow returned to cde3117's in 02e5452 (``antenna_flat.rst``)
+   * - 53
+     - both
+     - top global route
+     - \-
+     - \-
+     - \-
+     - 16
+     - \-
+     - \-
+     - ``make signoff`` in a fresh clone at commits 9d676c3 to b01acb9: every partition stage and view byte-identical to
+       run 52's, and the top stopped at the same global-route overflow as run 52's first attempt

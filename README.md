@@ -15,10 +15,19 @@ ebb398f, the whole `signoff run` gives SIGNOFF PASS at both levels (runs 43 and 
 +0.054 ns, 54.3 mW, static IR 0.033%; top setup +0.056 ns, hold +0.062 ns, 243.6 mW with the partitions, DRC and LVS
 clean. Flat timing across both levels passes every mode and corner (run 45), and the scan simulation passes on both final
 netlists (runs 38 and 46). Two targets that `signoff` does not judge are still missed and listed in `signoff/pending`:
-the RC correlation and the locked cell counts. `make signoff` in a fresh clone (runs 48 and 49) rebuilt both levels
+the RC correlation and the locked cell counts.
+
+**Listed miss: antennas across the partitions' edges.** Sign-off reads the partitions through abstracts without antenna
+values. The project's own check of the whole GDS (`tests/antenna/run.sh`, a copy of the kit's deck that counts a diode at
+a layer only where the metals up to that layer join it) fails on the signed-off layout: eight gates over the ratio of
+200, six of them partition settings inputs that the top's long Metal4 wires reach without a diode (up to 1,645.7), and
+two inside the partition (218.3 and 200.7) (run 51, `runs/antenna_flat.rst`). Diodes inside the partition at its input
+ports cleared the partition (run 52), but the top built on it missed setup by 0.484 ns, so the flow is back at the
+signed-off state (commit 02e5452) and the fix is open. `make signoff` therefore stops at its last step, the antenna check. `make signoff` in a fresh clone (runs 48 and 49) rebuilt both levels
 to the same databases and passed every step: both sign-off runs, the four-state check, both scan simulations and flat
 timing. It kept the partition from a first start at ebb398f, which a Makefile fault had stopped, so no single run from
-a clean checkout of the current commit has been made (`runs/release_signoff.rst`).
+a clean checkout of the current commit has been made (`runs/release_signoff.rst`); runs 50 and 53, fresh clones at
+later commits, were stopped or failed at the top (`runs/README.rst`).
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
@@ -43,6 +52,7 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | DRC and LVS | clean, no waiver | clean at both levels | runs 44 and 43 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.8%, top 47.5% (each with its own fitted RC) | `runs/rc_correlation.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 147 ps, top 271 ps (platform RC) | `runs/rc_correlation.rst` |
+| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | 8 gates over: up to 1,645.7 at the partitions' settings inputs; 218.3 and 200.7 inside the partition | run 51 (`runs/antenna_flat.rst`) |
 | sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS (runs 44 and 43, commit ebb398f) | `runs/top_eco.rst` |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
@@ -55,11 +65,12 @@ project's sign-off and which the project needs but does not contain.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests, four-state power-up check, cell-list cases, sign-off's function checks of both levels (bench, coverage, mutants), the partition through placement with its floorplan and scan checks, and sign-off's early checks (about 22 minutes) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests, four-state power-up check, the antenna check's cases, cell-list cases, sign-off's function checks of both levels (bench, coverage, mutants), the partition through placement with its floorplan and scan checks, and sign-off's early checks (about 22 minutes) |
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of both levels, the partition first |
 | `make final` | clock tree, routing, fill, GDS and the partition's views, then the top on them |
 | `make handoff` | both levels to GDS, the top's LEF and Liberty at each corner, and the hand-off views in `build/handoff` (`doc/integration.rst`) |
-| `make signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing) |
+| `make signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing, antennas of the whole GDS) |
+| `make check-antenna` | the antenna check of the top's GDS with the partitions in it (about 15 minutes) |
 | `make help` | every target |
 
 `build/` is the build folder. Make it a link to a folder outside the checkout if you want builds to survive a new checkout.
