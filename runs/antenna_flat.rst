@@ -114,9 +114,10 @@ Weaknesses of the fix of run 52
 - In a trial on run 29's clock tree database, legalization left 206 of the partition's 265 port diodes more than 10 um
   from their gate, most among the link input buffers on the west edge; only the deck on the whole GDS shows that the
   partition's metal joins them low enough.
-- The memories' inputs have no antenna values in the flow, so the checker sees no gate on them; the margin and the deck
-  cover them.
-- The top puts no diodes inside at its own input ports in either flow. Its hand-off LEF states the gate area behind each port, and the
-  chip must protect those nets from its own low metal (``doc/integration.rst``).
+- The memories' inputs have no antenna values in the flow, so the checker sees no gate on them; only the deck on the
+  whole GDS finds a memory input over the limit.
+- The top puts no diodes inside at its own input ports in either flow. With run 52's views stage its hand-off LEF states
+  the gate area behind each port; the current flow's LEF states none, and the chip must protect those nets from its own
+  low metal (``doc/integration.rst``).
 - OpenROAD's checker leaves out ``ANTENNAPARTIALMETALAREA``; the partition's own wires on an input reach a ratio of up
   to 145 on the settings inputs (155 on ``clk_link``), which only the diodes inside the partition cover.
