@@ -101,12 +101,18 @@ The partition's sign-off of run 52 passed 29 checks and failed ``record`` alone,
 builds run 42's layout, so that the repository stays at the layout that passed sign-off; the antenna check stays and
 fails on it.
 
+In a scratch session on run 52's routed top with its extracted wires, removing the two delay cells took setup from
+-0.484 to -0.296 ns and hold at ``delay[61]`` to -0.385 ns; ``repair_timing -hold`` with a setup margin of 0.15 ns, delay
+cells only, then mended it with two cells off the trunk (hold +0.052 ns fast, +0.138 ns slow) and left setup at -0.296
+ns, on the other settings paths into ``u_frame_builder.hold``. Nothing of that session was saved.
+
 Open
 ----
 
 - Build the partition with the diodes of commits 9d676c3 to d90bc54 and close the top on it: keep hold delay off a
   trunk that setup-critical paths share (the repair after the tree placed it there with setup to spare, and the
-  extracted round added to it with setup already short), then sign off both levels and run the antenna check again.
+  extracted round added to it with setup already short), find the last 0.3 ns on the settings paths into
+  ``u_frame_builder.hold``, then sign off both levels and run the antenna check again.
 
 Weaknesses of the fix of run 52
 -------------------------------
