@@ -106,13 +106,31 @@ In a scratch session on run 52's routed top with its extracted wires, removing t
 cells only, then mended it with two cells off the trunk (hold +0.052 ns fast, +0.138 ns slow) and left setup at -0.296
 ns, on the other settings paths into ``u_frame_builder.hold``. Nothing of that session was saved.
 
+A scratch copy of run 52's ECO stage was then run on that routed top, not through make and not committed: it took the
+delay cells on paths that miss setup off before each round, repaired setup to a margin of 0.6 ns (the gap between the
+first ECO round's own reading and the extraction) and hold with a setup margin of 0.15 ns. Each repair read itself as
+met and the extraction did not follow:
+
+.. code-block:: text
+
+   Extracted before ECO round 1: setup WNS -0.484 ns, hold WNS 0.052 ns
+   round 1: 2 delay cells off; repair_timing -setup final WNS +0.621 (6 resized, 5 buffers); 5 hold cells
+   Extracted before ECO round 2: setup WNS -0.481 ns, hold WNS 0.047 ns
+   round 2: 1 delay cell off (placed by round 1's hold repair); repair_timing -setup final WNS +0.606
+   Nets unrouted for the repair: 25 of 34 changed
+   Signal 11 received
+
+So the repair's reading of the nets that it changes, estimated from placement, lies about 1.1 ns off the extraction on
+these paths, and OpenROAD crashed in the second round's incremental route.
+
 Open
 ----
 
 - Build the partition with the diodes of commits 9d676c3 to d90bc54 and close the top on it: keep hold delay off a
   trunk that setup-critical paths share (the repair after the tree placed it there with setup to spare, and the
   extracted round added to it with setup already short), find the last 0.3 ns on the settings paths into
-  ``u_frame_builder.hold``, then sign off both levels and run the antenna check again.
+  ``u_frame_builder.hold``, where a repair that reads its changed nets from placement sees 1.1 ns that the extraction
+  does not give, then sign off both levels and run the antenna check again.
 
 Weaknesses of the fix of run 52
 -------------------------------
