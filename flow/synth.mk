@@ -6,7 +6,6 @@ SYNTH_THREADS ?= 4
 SETUP_DIR := $(abspath $(BUILD)/setup)
 SETUP_PLATFORM := $(SETUP_DIR)/platform
 SETUP_LISTS := $(foreach role,logic clock hold tie fill decap antenna macro,$(SETUP_DIR)/cells_$(role).txt)
-SYNTH_PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_fast.lib,$(BUILD)/$(PARTITION)/views/$(view))
 
 .PHONY: setup synth $(foreach level,$(LEVELS),synth-$(level))
 
@@ -30,7 +29,6 @@ ORFS_SYNTH = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(SYNTH_LEVEL)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/$(SYNTH_LEVEL)) \
   PLATFORM_DIR=$(SETUP_PLATFORM) \
-  PARTITION_VIEWS=$(abspath $(BUILD)/$(PARTITION)/views) \
   NUM_CORES=$(SYNTH_THREADS)
 
 # Synthesize one level in build/LEVEL, then keep its netlist, constraints and cell counts there
@@ -49,10 +47,12 @@ $(BUILD)/$(1)/synth.v: flow/$(1)/config.mk constraints/$(1).func.sdc flow/synth/
 	  $(if $(4),-liberty "$(4)")
 endef
 
-# Read the netlist into OpenROAD too, which needs a LEF for every cell and reads the SDC there
-SYNTH_PARTITION_VIEWS_FOUND := $(if $(filter-out $(wildcard $(SYNTH_PARTITION_VIEWS)),$(SYNTH_PARTITION_VIEWS)),,$(SYNTH_PARTITION_VIEWS))
+# Read the partition's netlist into OpenROAD too, which reads the SDC there. The top is synthesized with the partition
+# as a black box, which OpenROAD cannot read without its views, so it stops after Yosys: a second make in a finished
+# build folder, where the views exist, once synthesized the top again with the partition's Liberty and changed its
+# port order, so that every stage of the top ran again.
 $(eval $(call synth_level,$(PARTITION),,do-1_synth))
-$(eval $(call synth_level,$(TOP),$(SYNTH_PARTITION_VIEWS_FOUND),$(if $(SYNTH_PARTITION_VIEWS_FOUND),do-1_synth),$(filter %_slow.lib,$(SYNTH_PARTITION_VIEWS_FOUND))))
+$(eval $(call synth_level,$(TOP),,,))
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth.v
 synth: $(foreach level,$(LEVELS),synth-$(level))

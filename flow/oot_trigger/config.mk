@@ -2,7 +2,6 @@
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/oot_subsector/views
 MEMORIES = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Design
@@ -23,21 +22,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m
 export ADDITIONAL_FAST_LIBS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_typ_1p20V_25C.lib)
 
-# Read the hardened partition from its abstract and timing views, or as a black box until they exist
-PARTITION_FILES = $(addprefix $(PARTITION_VIEWS)/,oot_subsector.lef oot_subsector_slow.lib oot_subsector_fast.lib)
-PARTITION_RTL = oot_subsector.sv hit_memory.sv link_receiver.sv ring_monitor.sv time_shift.sv road_matcher.sv line_fit.sv
-ifeq ($(wildcard $(PARTITION_FILES)),$(PARTITION_FILES))
-  # Leave the partition's RTL out, so that the slang frontend takes the Liberty cell and hands it none
-  # of the RTL's local parameters
-  override VERILOG_FILES := $(filter-out $(addprefix %/,$(PARTITION_RTL)),$(VERILOG_FILES))
-  export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/oot_subsector.lef
-  export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/oot_subsector_slow.lib
-  export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/oot_subsector_fast.lib
-  export ADDITIONAL_TYP_LIBS += $(wildcard $(PARTITION_VIEWS)/oot_subsector_typ.lib)
-else
-  $(info oot_trigger: no views in $(PARTITION_VIEWS), so oot_subsector is a black box)
-  export SYNTH_BLACKBOXES = oot_subsector
-endif
+# Synthesize the hardened partition as a black box, whether or not its views exist, so that the top's netlist and its
+# port order do not depend on what an earlier run left in the build folder. The stages after synthesis read the
+# partition's abstract and timing views themselves.
+export SYNTH_BLACKBOXES = oot_subsector
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners: setup at slow, hold at slow and fast
