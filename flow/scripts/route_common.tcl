@@ -446,6 +446,86 @@ proc with_antenna_margin {body} {
     return -options $options $result
 }
 
+# Boxes that a port diode must not overlap, in DBU: hardened blocks and other fixed instances with their halos, and
+# hard placement blockages. Port diodes are left out, since protect_ports keeps their boxes itself.
+proc diode_obstacles {} {
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {[string match port_antenna_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} continue
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        } else {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# The legal site nearest to (x, y) for a cell of the given width, on a row that is free of the obstacles and of the
+# diodes already kept (a dict from a row's lower edge to boxes). Distances count from the row's centre line. Returns
+# {x y orient} or an empty list.
+proc diode_site {x y width obstacles kept} {
+    set best {}
+    set rows {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMax] - $width}]
+        if {$x1 < $x0} continue
+        set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+        lappend rows [list [expr {$dx + $dy}] $dy $row]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 31] {
+        lassign $entry bound dy row
+        if {$best ne "" && $bound >= [lindex $best 0]} break
+        set box [$row getBBox]
+        set step [[$row getSite] getWidth]
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMax] - $width}]
+        set row_y [$box yMin]
+        set row_top [$box yMax]
+        set centre [expr {$x0 + round(double(min(max($x, $x0), $x1) - $x0) / $step) * $step}]
+        set near [concat [expr {[dict exists $kept $row_y] ? [dict get $kept $row_y] : {}}] \
+            [lmap other $obstacles {expr {[lindex $other 1] < $row_top && [lindex $other 3] > $row_y ? $other : [continue]}}]]
+        for {set k 0} {$k <= 400} {incr k} {
+            if {$best ne "" && $bound + ($k - 1) * $step >= [lindex $best 0]} break
+            foreach site_x [lsort -unique -integer [list [expr {$centre - $k * $step}] [expr {$centre + $k * $step}]]] {
+                if {$site_x < $x0 || $site_x > $x1} continue
+                set cell [list $site_x $row_y [expr {$site_x + $width}] $row_top]
+                set free 1
+                foreach other $near {
+                    if {[boxes_overlap $cell $other]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                set cost [expr {$dy + abs($site_x - $x)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $site_x $row_y [$row getOrient]]
+                }
+            }
+        }
+    }
+    return [lrange $best 1 end]
+}
+
 # Keep a diode on each port's net, where the level above joins its wires. On an input it stands beside the nearest
 # gate, and on an output beside the pin. Only a diode that the block's own low metal joins covers the wires above at
 # every layer: the kit's deck counts a diode at a layer only where the metals up to that layer reach it, and an input
@@ -453,6 +533,13 @@ proc with_antenna_margin {body} {
 # Metal5 only, so the level above saw the block's own Metal3 and Metal4 on the pin as unprotected (ratios up to 234.7,
 # run 66), which its checker does not count. Run again after each repair: a hold cell put on an input net had left
 # the diode beside a gate that was no longer the nearest (ratios up to 221.1, run 66).
+#
+# Each diode goes to the free legal site nearest its target and is locked there, so that legalization moves the
+# neighbours instead. Left to legalization along the crowded east edge, diodes ended 30 to 55 um from their gate or
+# pin, where the router joined them through Metal4, and three gates broke the rule at Metal3 (up to 239.1, run 67).
+# A locked diode stays while its target is within antenna_keep_distance (um), so that the gates it pushed aside do
+# not send it on.
+set antenna_keep_distance 10.0
 proc protect_ports {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
@@ -467,8 +554,9 @@ proc protect_ports {} {
             set next [expr {$number + 1}]
         }
     }
-    set added 0
-    set moved 0
+
+    # Each port's diode, if it has one, and the place where its diode belongs
+    set ports {}
     foreach bterm [[block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -503,15 +591,38 @@ proc protect_ports {} {
             set target [list 0 $x $y]
         }
         if {$target eq ""} continue
-        lassign $target distance x y
+        lappend ports [list $net $diode [lindex $target 1] [lindex $target 2]]
+    }
 
-        # Move a diode only when its gate changed. Legalization puts some tens of microns away along a crowded edge,
-        # so each diode keeps the place that it was given, and the router is not sent back to the same nets.
+    # Keep each diode that stands locked within antenna_keep_distance of its target, since legalization moves the
+    # gate beside it a little; place the others
+    set keep [dbu $::antenna_keep_distance]
+    set kept [dict create]
+    set placing {}
+    foreach port $ports {
+        lassign $port net diode x y
         if {$diode ne ""} {
-            set given_x [odb::dbIntProperty_find $diode antenna_target_x]
-            set given_y [odb::dbIntProperty_find $diode antenna_target_y]
-            if {$given_x ne "NULL" && $given_y ne "NULL" \
-                    && abs([$given_x getValue] - $x) + abs([$given_y getValue] - $y) <= $height} continue
+            lassign [$diode getLocation] diode_x diode_y
+            if {[$diode getPlacementStatus] eq "LOCKED" && abs($diode_x - $x) + abs($diode_y - $y) <= $keep} {
+                set box [$diode getBBox]
+                dict lappend kept [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+        }
+        lappend placing $port
+    }
+    set obstacles [diode_obstacles]
+    set added 0
+    set moved 0
+    set distances {}
+    foreach port $placing {
+        lassign $port net diode x y
+        set site [diode_site $x $y $width $obstacles $kept]
+        if {$site eq ""} {
+            utl::error FLW 52 "no free site for the diode of net [$net getName] near [microns $x] [microns $y]"
+        }
+        lassign $site site_x site_y orient
+        if {$diode ne ""} {
             incr moved
         } else {
             set diode [odb::dbInst_create [block] $master port_antenna_$next]
@@ -527,10 +638,16 @@ proc protect_ports {} {
                 odb::dbIntProperty_create $diode $property $value
             }
         }
-        $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        $diode setOrient $orient
+        $diode setLocation $site_x $site_y
+        $diode setPlacementStatus LOCKED
+        dict lappend kept $site_y [list $site_x $site_y [expr {$site_x + $width}] [expr {$site_y + $height}]]
+        lappend distances [expr {abs($site_x - $x) + abs($site_y - $y)}]
     }
-    puts "Port antenna diodes: $added added, $moved moved"
+    set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
+    puts [format "Port antenna diodes: %d added, %d moved, %d kept, farthest %.2f um from its target" \
+        $added $moved [expr {[llength $ports] - [llength $placing]}] [microns $farthest]]
 }
 
 # Split every clock net that drives more sinks than the fanout limit. The tree builder leaves a root with 16
