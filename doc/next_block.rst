@@ -398,6 +398,9 @@ where the metals up to that layer join it.
 The current scripts answer this at each level. ``protect_ports`` (``route_common.tcl``) places an ``sg13g2_antennanp``
 beside the nearest gate of every input port and beside the pin of every output port before global routing, and again
 before each legalization after a repair, so that a hold cell put on a port's net later still has the diode beside it.
+Each diode goes to the free legal site nearest its target and is locked there, so that legalization moves the
+neighbours and not the diode; it moves again only when its target is more than ``antenna_keep_distance`` (10 um)
+away.
 Both levels repair antennas against cumulative ratios lowered by 10% (``with_antenna_margin`` and ``antenna_margin``).
 The repair's own ``-ratio_margin`` acts on partial ratios only, which the kit does not state for its metals, and with
 it a scan flop at 198.3 by the checker's count read 200.7 in the GDS. The views stage adds each pin's gate area and
@@ -506,7 +509,9 @@ kind from the design's own files, so you can hand them over as they are and writ
      - ``PARTITION`` and ``TOP`` (``LEVELS`` lists them, the partition first), ``BLOCK_SETTINGS``, and each level's
        macros in ``MACROS_<level>``: LEF and Liberty files of the SRAMs and, at the top, the partition's views
    * - ``flow/<level>/config.mk``
-     - synthesis settings of OpenROAD-flow-scripts: ``DESIGN_NAME``, the RTL files, the constraints and the SRAM views
+     - synthesis settings of OpenROAD-flow-scripts: ``DESIGN_NAME``, the RTL files, the constraints and the SRAM views;
+       a level above a hardened block names it in ``SYNTH_BLACKBOXES`` always, so that its netlist does not depend on
+       whether the block's views are already built
    * - ``flow/<level>/floorplan.tcl``
      - the level's outline, macro placement, row cuts, blockages and pin groups by port name
    * - ``flow/<level>/pdn.tcl``
@@ -601,6 +606,4 @@ Not checked
 Each level's fit rests on one routed database (runs 10 and 52). The corner factors 1.12 and 0.88 are taken from
 sign-off, not derived. The capacitance target of 90% of nets within 10% is missed at both levels (52.2% and 49.5% on
 run 67), and a density-aware fit reached 68.3% (``runs/rc_density_fit.rst``). The whole-GDS antenna check passes on
-the partition and fails at the top on run 67 (3 gates up to a ratio of 239.1, ``runs/antenna_clock_pins.rst``). The
-top's synthesis runs ORFS's ``do-1_synth`` only when the partition's views already exist, which changes the order of
-its ports, so a second make in a finished build folder rebuilds the whole top.
+the partition and fails at the top on run 67 (3 gates up to a ratio of 239.1, ``runs/antenna_clock_pins.rst``). 
