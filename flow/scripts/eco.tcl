@@ -8,6 +8,11 @@ set stage_start [clock seconds]
 set eco_rounds 2
 set eco_setup_margin 0.05
 
+# Register clock pins over this slew at slow on the extracted wires have their leaf net split. Sign-off holds the
+# clock-pin slew at typical to 150 ps, and slow reads 1.69 times typical on this kit (0.284 ns against 0.168 ns at
+# the partition's worst pin, run 69), so 0.24 ns at slow is about 142 ps at typical.
+set eco_clock_slew 0.24
+
 read_libraries {slow fast}
 load_stage routed
 
@@ -87,6 +92,7 @@ foreach name $eco_delay_pins {
 set rounds {}
 set repaired 0
 set mended_total 0
+set split_total 0
 for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     estimate_parasitics -placement
     annotate_routed $build_dir/eco
@@ -98,7 +104,15 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         report_stage_timing eco_before $report_dir
     }
     set delays_due [expr {$round == 1 && [llength $eco_delay_pins] > 0}]
-    if {($setup_wns >= $eco_setup_margin && $hold_wns >= 0 && !$delays_due) || $round > $eco_rounds} break
+    set slow_leaves [slow_clock_leaves $eco_clock_slew]
+    foreach leaf $slow_leaves {
+        lassign $leaf net slew pin
+        puts [format "Clock slew %.3f ns at slow on %s, leaf %s" $slew $pin [$net getName]]
+    }
+    lappend rounds [format "Clock leaves over %.3f ns of register pin slew before ECO round %d: %d" $eco_clock_slew $round \
+        [llength $slow_leaves]]
+    if {($setup_wns >= $eco_setup_margin && $hold_wns >= 0 && !$delays_due && [llength $slow_leaves] == 0) \
+            || $round > $eco_rounds} break
     set snapshot [layout_snapshot]
     remove_fillers
     global_route -start_incremental
@@ -111,6 +125,18 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
             }
             puts "Delay cell $mend_cell on $name"
             incr index
+        }
+    }
+    foreach leaf $slow_leaves {
+        split_clock_leaf [lindex $leaf 0] clkbuf_eco_split_${round}_$split_total
+        incr split_total
+    }
+    # The split edits the database directly, which leaves the estimator's state behind (EST-0104): estimate again
+    # and read the extracted wires back, so that only the split nets are estimated from placement
+    if {[llength $slow_leaves] > 0} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build_dir/eco_$corner.spef
         }
     }
     if {$hold_at_branches} {
@@ -146,5 +172,5 @@ save_stage eco
 
 report_stage_timing eco $report_dir
 write_stage_summary eco $report_dir $stage_start [list {*}$rounds "ECO rounds run $repaired" \
-    "Hold endpoints given a delay cell on their pin $mended_total" "Named pins given a delay cell [llength $eco_delay_pins]" \
+    "Hold endpoints given a delay cell on their pin $mended_total" "Named pins given a delay cell [llength $eco_delay_pins]" "Clock leaves split $split_total" \
     "Detailed route DRC markers $markers" "Antenna violations $antennas"]

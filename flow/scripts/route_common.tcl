@@ -993,6 +993,72 @@ proc fix_clock_sink_slew {limit distance} {
         $limit $worst $moved $distance $buffered]
 }
 
+# Clock leaf nets that clock a register whose pin slew, as now timed, is over the limit, with their worst slew:
+# {net slew pin} each
+proc slow_clock_leaves {limit} {
+    set leaves {}
+    foreach net [clock_tree_nets] {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} continue
+        set worst 0.0
+        set worst_pin ""
+        foreach sink [net_sinks $net] {
+            set inst [$sink getInst]
+            set cell [$inst getMaster]
+            if {[$cell isBlock] || [is_buffer_master $cell] || [string match *lgcp* [$cell getName]]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$sink getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                utl::error FLW 57 "no timing pin for [$inst getName]/[[$sink getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        if {$worst > $limit} {
+            lappend leaves [list $net $worst $worst_pin]
+        }
+    }
+    return $leaves
+}
+
+# Split a clock leaf net in two: a copy of its driver, on the same input net and beside it, takes the half of the
+# sinks that lie farthest from the driver. Both halves keep the tree's depth, so the latency changes only by the
+# lighter load. Returns 0 where the net above has no room under the fanout limit.
+proc split_clock_leaf {net name} {
+    set driver [net_driver $net]
+    set source [$driver getInst]
+    set input [[$source findITerm A] getNet]
+    if {[llength [net_sinks $input]] >= $::cts_cluster_size} {
+        puts "Clock leaf [$net getName] not split: [$input getName] has no room under the fanout limit"
+        return 0
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set sinks {}
+    foreach sink [net_sinks $net] {
+        lassign [$sink getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $sink]
+    }
+    set sinks [lsort -integer -decreasing -index 0 $sinks]
+    set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+    set copy [odb::dbInst_create [block] [$source getMaster] $name]
+    set stub [odb::dbNet_create [block] ${name}_net]
+    $stub setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $stub
+    foreach entry $far {
+        set sink [lindex $entry 1]
+        $sink disconnect
+        $sink connect $stub
+    }
+    lassign [$source getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "Clock leaf %s split: %d of its %d sinks moved to %s" [$net getName] [llength $far] [llength $sinks] $name]
+    return 1
+}
+
 # Hold delay at the branch. repair_timing -hold puts its delay cells at the first driver of a short path whose
 # loads have setup slack to spare by the estimate of the moment, which is often the trunk of a register that long,
 # setup-critical paths share with the short one. On the top, two 0.67 ns delay cells so placed on a settings
