@@ -176,4 +176,6 @@ cells in it, against a copy of the kit's deck that counts a diode at a layer onl
 join it.
 
 On run 67 that check passes on the partition and fails at the top on 3 gates, up to a ratio of 239.1 at Metal3, where
-legalization left the port diode 30 to 55 um from its gate or pin (``runs/antenna_clock_pins.rst``).
+legalization left the port diode 30 to 55 um from its gate or pin (``runs/antenna_clock_pins.rst``). Run 69 locks
+each diode on the free site nearest its target: the check then passes at both levels, but 5 top outputs on the north
+edge, whose diodes stand right under their pins, are open (``runs/port_diodes_locked.rst``).

@@ -314,6 +314,12 @@ at least 1.5 ns (``mend_hold_endpoints``). A level can name load pins in ``flow/
 cell in the first round, met or not. That file is an input of the ECO stage alone, so a change to it reruns only the
 ECO and finish stages. The stage fails (``FLW-0070``) when the rounds it ran leave DRC markers or antenna violations.
 
+A round also runs when a register's clock pin reads over ``eco_clock_slew`` (0.24 ns at slow, about 142 ps at typical)
+on the extracted wires: ``split_clock_leaf`` gives that leaf a copy of its driver on the same input net, which takes
+the farther half of the sinks. Sign-off judges clock-pin slew at typical (150 ps), which the stages do not load; on
+run 69's routed partition slow read 1.69 times typical at the worst pin. The split was shown on a probe of that
+database (run 70, ``runs/port_diodes_locked.rst``), not yet in a whole build.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 46 30
@@ -400,7 +406,9 @@ beside the nearest gate of every input port and beside the pin of every output p
 before each legalization after a repair, so that a hold cell put on a port's net later still has the diode beside it.
 Each diode goes to the free legal site nearest its target and is locked there, so that legalization moves the
 neighbours and not the diode; it moves again only when its target is more than ``antenna_keep_distance`` (10 um)
-away.
+away. On run 69 that cleared the whole-GDS antenna check at both levels, and left 5 top outputs open where their
+diodes stood in the top rows right under pins 0.96 um apart (``runs/port_diodes_locked.rst``): read those nets first
+when you use the locking on a dense pin edge.
 Both levels repair antennas against cumulative ratios lowered by 10% (``with_antenna_margin`` and ``antenna_margin``).
 The repair's own ``-ratio_margin`` acts on partial ratios only, which the kit does not state for its metals, and with
 it a scan flop at 198.3 by the checker's count read 200.7 in the GDS. The views stage adds each pin's gate area and
@@ -412,7 +420,7 @@ Run 52 built the partition with port diodes at its inputs only. With the top's o
 pins, the top's global route after repair overflowed 16 times, and once with diodes only beside the 200 gates that the
 partitions drive. Without them it had no overflow.
 
-On run 67 the deck passes the partition's GDS and finds 3 gates at the top, up to a ratio of 239.1 at Metal3
+Before run 69, on run 67, the deck passed the partition's GDS and found 3 gates at the top, up to a ratio of 239.1 at Metal3
 (``runs/antenna_clock_pins.rst``). Each has a port diode that legalization left 30 to 55 um away along the crowded
 east edge of the partition, joined by the router through Metal4. Keep room for such diodes beside their targets, and
 run ``make check-antenna`` on every layout that you hand off, because only the deck on the whole GDS covers them.

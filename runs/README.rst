@@ -764,3 +764,30 @@ fill.
        again in aee3fb4); the whole top ran again, since its synthesis then ran ``do-1_synth``; flat timing passed in
        every mode and corner against both references; whole-GDS antenna shapes as run 67; sign-off not completed
        (``antenna_clock_pins.rst``)
+   * - 69
+     - both
+     - sign-off (failed)
+     - partition +0.151; top not recorded (slack check passed)
+     - 0
+     - partition +0.100 / +0.034
+     - 0
+     - 0 (partition); 5 opens (top)
+     - partition 580,869; top 350,039 (ECO stage)
+     - ``make -k -j4 signoff`` in a fresh clone at commit c3e3b8c (port diodes locked on the free site nearest their
+       target, delay cell at chain 36's first register, top synthesized with the partition as a black box); whole-GDS
+       antenna PASS at both levels (0 markers); partition sign-off failed clock slew at typical (168.07 ps) and record;
+       top sign-off failed routing and LVS on 5 open outputs (``axi_rdata[23]`` to ``[27]``) beside locked diodes; a
+       58-minute single-worker stall in the top's detailed route (``port_diodes_locked.rst``)
+   * - 70
+     - partition
+     - ECO (probe)
+     - partition +0.150
+     - 0
+     - partition +0.100 / +0.043
+     - 0
+     - 0
+     - partition 581,033
+     - run 69's routed partition through the ECO stage of commit 67c6d91 (clock leaves split over 0.24 ns of register
+       pin slew at slow): one leaf split, the failing pin from 0.284 to 0.178 ns at slow; sign-off without
+       ``--release``: 29 checks passed, clocks among them, failed only ``rebuilt`` and ``record``
+       (``port_diodes_locked.rst``)

@@ -1,0 +1,120 @@
+Locked port diodes and the ECO's clock leaf split (run 69)
+=========================================================
+
+Run 67 passed sign-off at both levels, but the whole-GDS antenna check (``tests/antenna/run.sh``) found 3 gates at the
+top up to a ratio of 239.1, each with a port diode that legalization had left 30 to 55 um from its gate or pin, and
+flat timing against the mean of all registers missed hold at slow by 0.019 ns (``antenna_clock_pins.rst``). Run 69 is
+``make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` in a fresh clone of commit c3e3b8c, started at 21:38
+UTC. It carries three changes against run 67:
+
+- ``protect_ports`` puts each port diode on the free legal site nearest its target (``diode_site``: rows sorted by
+  distance from their centre line, hardened blocks, fixed cells with their halos and hard blockages avoided) and
+  locks it there, so that legalization moves the neighbours. A locked diode moves again only when its target is more
+  than ``antenna_keep_distance`` (10 um) away.
+- The top's ECO settings name the scan data input of chain 36's first register for a delay cell (as run 68 did).
+- The top is synthesized with the partition as a black box whether or not its views exist.
+
+Before the build, the locking was tried on the platform's ``gcd`` example at 60% utilization: 54 diodes, no overlap
+with a locked cell or a hard blockage, ``check_placement`` clean.
+
+What the build gave
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - run 67
+     - run 69
+   * - whole-GDS antenna shapes, partition / top
+     - 0 / 6 (up to 239.1)
+     - 0 / 0 (decks 898 s and 2,463 s)
+   * - partition route stage: time, extraction rounds
+     - 2,065 s
+     - 3,726 s, one repair round (extracted setup -0.062 ns before it, +0.151 ns after)
+   * - partition port diodes: first legalization
+     - not recorded
+     - 315 placed, farthest 7.2 um from its target; max displacement 52.2 um, HPWL +2%
+   * - partition sign-off (``--release`` at commit 1cc9079, which held run 69's views)
+     - PASS, 31 checks
+     - FAIL: clocks (168.07 ps at typical against 150, one register pin) and record (4,670 excepted endpoints
+       recorded as 4,668); 29 passed, DRC and LVS clean, setup +0.151 ns, hold +0.034 ns, 54.9 mW
+   * - top route stage
+     - 1,559 s
+     - 7,679 s, one repair round, of which 58 minutes (00:20 to 01:18) one detailed-route worker ran alone in the
+       third guide-tiles iteration after an antenna repair, with no log line
+   * - top sign-off (without ``--release``: the top's views were not committed)
+     - PASS, 32 checks
+     - FAIL: routing and LVS, 5 opens (``axi_rdata[23]`` to ``[27]``); parasitics fail on the same nets; the other
+       checks that ended passed (clocks, slack, electrical, ir, power, antenna, gatesim and more); DRC had not ended
+       when this page was written
+   * - flat hold against the top's registers, slow / fast
+     - +0.098 / +0.047 ns
+     - +0.100 / +0.034 ns, but the check fails on the 5 partly annotated nets
+   * - flat hold against all registers, slow / fast
+     - -0.019 / +0.011 ns
+     - +0.007 / -0.034 ns (same failure)
+   * - scan simulation, partition / top; four-state power-up
+     - PASS / PASS; PASS
+     - PASS / PASS; PASS
+   * - capacitance within 10%, partition / top; setup WNS gap
+     - 52.2% / 49.5%; 15 / 121 ps
+     - 51.8% / 50.2%; 129 / 200 ps
+
+The locked diodes cleared every antenna marker at both levels. They also brought two new faults.
+
+The top's open outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's routing check and LVS both find ``axi_rdata[23]`` to ``axi_rdata[27]`` in two pieces, the smaller with
+the port:
+
+.. code-block:: text
+
+   fail opens: 5 of 20876 signal nets open: axi_rdata[27] (port axi_rdata[27] on Metal4 at 1900.800 3905.640 um does
+   not reach output9522/X), ... axi_rdata[23] (port axi_rdata[23] on Metal4 at 1896.960 3905.640 um does not reach
+   output9518/X)
+
+These five ports stand 0.96 um apart on the north edge. Their diodes were locked in the top rows right under the
+pins (``port_antenna_43`` at 1897.44, 3900.96 um, ``port_antenna_44`` at 1898.40, 3897.18 um), and the output
+buffers stand 15 to 20 um south. The detailed router reported no violation. The wiring of these nets was not traced
+shape by shape, so it is not known whether the route stage or the ECO's reroute of changed nets left them open; that
+is the first thing to read on the next build. Under run 67, legalization had spread the same diodes along the edge.
+
+The partition's clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The failing pin, ``g_station[3].u_link_receiver.write_data[8]$_DFF_PN0_/CLK``, sits 46 um from its leaf driver
+(``sg13g2_buf_8`` at 441.6, 238.1 um) on the hit memory's gated write clock. The same leaf also drives three
+``clkbuf_slew`` buffers that ``fix_clock_sink_slew`` put beside far registers (at x = 137.8, 745.9 and 933.1 um) and the
+SRAM's write clock pin at 883.7, 3.8 um, about 800 um of wire in all. Timed on sign-off's own SPEF, the pin read
+0.168 ns at typical and 0.284 ns at slow. The estimate after the clock tree had kept it under 0.11 ns at slow, and on
+run 67, where legalization rather than locked diodes moved the cells near the edge, it had passed.
+
+``slow_clock_leaves`` and ``split_clock_leaf`` (``route_common.tcl``) now run in the ECO stage (commit 67c6d91):
+every leaf with a register pin over ``eco_clock_slew`` (0.24 ns at slow, about 142 ps at typical by the ratio of 1.69
+above) gets a copy of its driver on the same input net, which takes the farther half of its sinks. Run as a probe on
+run 69's routed partition:
+
+.. code-block:: text
+
+   Clock slew 0.284 ns at slow on g_station[3].u_link_receiver.write_data[8]$_DFF_PN0_/CLK, leaf clknet_4_7_0_...
+   Clock leaf clknet_4_7_0_g_station\[3\].u_hit_memory.clk_write split: 2 of its 5 sinks moved to clkbuf_eco_split_1_0
+   Extracted before ECO round 2: setup WNS 0.150 ns, hold WNS 0.027 ns
+   Clock leaves over 0.240 ns of register pin slew before ECO round 2: 0
+   ECO rounds run 1, detailed route DRC markers 0, antenna violations 0, 751 s
+
+The pin then read 0.178 ns at slow on the ECO's extraction. ``finish.tcl`` and ``views.tcl`` ran on that database,
+then ``signoff run`` without ``--release``: 29 checks passed, clocks (16 of 16), DRC and LVS among them, setup
++0.150 ns, hold +0.043 ns, 54.9 mW. It failed ``rebuilt``, because the probe's views are not committed, and
+``record`` (4,670 excepted endpoints against 4,668 in ``runs/signoff.csv``), which a ``--record`` run renews. Editing the database directly left
+the estimator behind (EST-0104) until the stage estimated again and read its extracted wires back; the split nets are
+then estimated from placement until they are routed.
+
+Not done
+--------
+
+No build has yet run the ECO split and the locked diodes together through sign-off, and the five opens are not
+fixed. The DRC of run 69's top had not ended when these figures were taken. The views committed in ``views/`` stay
+those of run 67, which passed sign-off.

@@ -24,7 +24,8 @@ still ends in failure, because these own checks miss (`signoff/pending`):
   against 200, at Metal3, where legalization left a port diode 30 to 55 um from its gate or pin along the partitions'
   crowded east edge. Run 66 had 12 shapes at the top up to 234.7 and 2 in the partition at 200.7; diodes at the output
   pins, diodes kept beside the nearest gate after every repair, and a repair margin that acts on the kit's cumulative
-  ratios cleared the partition and the rest.
+  ratios cleared the partition and the rest. Run 69 locked each diode on the free site nearest its target, and the
+  check passed at both levels (0 markers), but that build did not sign off (below).
 - Flat timing against the mean of all registers, the partitions' included, misses hold at slow by 0.019 ns at the
   scan data input of a top register fed by `scan_in[36]`. Balancing the partitions' clock pins at the top took the
   fast-corner miss of run 66 (-0.056 ns on link inputs of `u_subsector_0`) to +0.011 ns. Sign-off and the hand-off
@@ -32,6 +33,22 @@ still ends in failure, because these own checks miss (`signoff/pending`):
   that pin passed flat timing everywhere in an incremental build (run 68) that did not reach sign-off.
 - Capacitance estimates within 10% of extraction on 52.2% (partition) and 49.5% (top) of the nets over 100 um, against
   90%. A density-aware fit reached 68.3% (`runs/rc_density_fit.rst`).
+
+**Run 69, the next build, did not sign off** (`runs/port_diodes_locked.rst`). It is `make -k -j4 signoff` in a fresh
+clone of commit c3e3b8c, with the port diodes locked, the delay cell at chain 36's first register and the top
+synthesized with the partition as a black box. The whole-GDS antenna check passed at both levels, and flat hold
+against all registers read +0.007 ns at slow, but:
+
+- the top has 5 open outputs, `axi_rdata[23]` to `axi_rdata[27]`, whose locked diodes stand in the top rows right
+  under their pins on the north edge (sign-off's routing and LVS checks fail; flat timing fails on the same nets and
+  read -0.034 ns of hold at fast against all registers). The cause is not yet traced.
+- the partition failed sign-off's clock slew at typical on one register (168.07 ps against 150) of a hit-memory
+  write clock leaf that spans about 800 um. The ECO stage now splits such leaves (commit 67c6d91); on run 69's routed
+  partition that took the pin from 0.284 to 0.178 ns at slow and sign-off's clocks check passed (run 70, a probe).
+- the top's detailed route stalled for 58 minutes on one worker, and the top's setup WNS estimate at global route
+  stood 200 ps from extraction (121 ps on run 67).
+
+The hand-off views in `views/` remain those of run 67.
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
@@ -56,7 +73,7 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | DRC and LVS | clean, no waiver | clean at both levels | run 67 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.2%, top 49.5% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 67, `runs/rc_density_fit.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 15 ps, top 121 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 67 (`correlate.tcl`) |
-| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | partition passes; top 6 gate shapes (3 gates), up to 239.1 (12 up to 234.7 on run 66) | run 67 |
+| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | partition passes; top 6 gate shapes (3 gates), up to 239.1 (12 up to 234.7 on run 66); both levels pass on run 69, which did not sign off | run 67, run 69 |
 | sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--release` | run 67, commit 8959901 (views at d9596bd); earlier runs 65 and 66 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
@@ -65,7 +82,7 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met: run 67, SIGNOFF PASS at both levels with `--release` (runs 65 and 66 before it) |
+| one clean build passes sign-off at both levels | met by run 67 (commit 8959901), SIGNOFF PASS at both levels with `--release` (runs 65 and 66 before it); the flow as it stands now has not yet passed: run 69 (commit c3e3b8c) failed on 5 open top outputs and one partition clock pin |
 | item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 67 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
 | item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 52.2% and 49.5% on run 67 (listed in `signoff/pending`) |
