@@ -78,9 +78,21 @@ the port:
 
 These five ports stand 0.96 um apart on the north edge. Their diodes were locked in the top rows right under the
 pins (``port_antenna_43`` at 1897.44, 3900.96 um, ``port_antenna_44`` at 1898.40, 3897.18 um), and the output
-buffers stand 15 to 20 um south. The detailed router reported no violation. The wiring of these nets was not traced
-shape by shape, so it is not known whether the route stage or the ECO's reroute of changed nets left them open; that
-is the first thing to read on the next build. Under run 67, legalization had spread the same diodes along the edge.
+buffers stand 15 to 20 um south. The detailed router reported no violation. Decoding each net's wire in the stage
+databases (``dbWireDecoder``) shows where they opened:
+
+.. code-block:: text
+
+   routed axi_rdata[23]  24 points, x 1896.96 to 1903.20, y 3887.52 to 3905.58 um  Metal1 Metal2 Metal3
+   eco    axi_rdata[23]  14 points, x 1898.40 to 1903.20, y 3887.52 to 3901.80 um  Metal1 Metal2 Metal3
+   routed axi_rdata[27]  16 points, x 1900.80 to 1918.08, y 3887.52 to 3905.58 um
+   eco    axi_rdata[27]  10 points, x 1901.28 to 1918.08, y 3887.52 to 3901.80 um
+   routed axi_rdata[22]  14 points, y 3895.08 to 3905.58 um; the same after the ECO (not open)
+
+The route stage's wires reach the pins; after the ECO's round, which removes and routes again the wires of every net
+whose pins changed or moved, they end about 3.8 um short of them. So the ECO's reroute opened them, on nets whose
+diodes stand under the pins. Why these nets were rerouted, and why the router did not reach the pin the second time,
+is not yet read. Under run 67, legalization had spread the same diodes along the edge.
 
 The partition's clock slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,8 @@ against all registers read +0.007 ns at slow, but:
 
 - the top has 5 open outputs, `axi_rdata[23]` to `axi_rdata[27]`, whose locked diodes stand in the top rows right
   under their pins on the north edge (sign-off's routing and LVS checks fail; flat timing fails on the same nets and
-  read -0.034 ns of hold at fast against all registers). The cause is not yet traced.
+  read -0.034 ns of hold at fast against all registers). Their wires reach the pins after the route stage and end
+  3.8 um short of them after the ECO's reroute; why is not yet read.
 - the partition failed sign-off's clock slew at typical on one register (168.07 ps against 150) of a hit-memory
   write clock leaf that spans about 800 um. The ECO stage now splits such leaves (commit 67c6d91); on run 69's routed
   partition that took the pin from 0.284 to 0.178 ns at slow and sign-off's clocks check passed (run 70, a probe).
