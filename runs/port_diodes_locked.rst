@@ -124,6 +124,9 @@ then ``signoff run`` without ``--release``: 29 checks passed, clocks (16 of 16),
 the estimator behind (EST-0104) until the stage estimated again and read its extracted wires back; the split nets are
 then estimated from placement until they are routed.
 
+The top's routed layout of run 69 is ``run69_oot_trigger_final.png``, written by its finish stage
+(``flow/scripts/finish.tcl``).
+
 Not done
 --------
 
