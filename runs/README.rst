@@ -767,9 +767,9 @@ fill.
    * - 69
      - both
      - sign-off (failed)
-     - partition +0.151; top not recorded (slack check passed)
+     - partition +0.151; top +0.180
      - 0
-     - partition +0.100 / +0.034
+     - partition +0.100 / +0.034; top sign-off hold +0.051
      - 0
      - 0 (partition); 5 opens (top)
      - partition 580,869; top 350,039 (ECO stage)

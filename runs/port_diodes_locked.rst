@@ -46,9 +46,10 @@ What the build gave
        third guide-tiles iteration after an antenna repair, with no log line
    * - top sign-off (without ``--release``: the top's views were not committed)
      - PASS, 32 checks
-     - FAIL: routing and LVS, 5 opens (``axi_rdata[23]`` to ``[27]``); parasitics fail on the same nets; the other
-       checks that ended passed (clocks, slack, electrical, ir, power, antenna, gatesim and more); DRC had not ended
-       when this page was written
+     - FAIL: routing and LVS, 5 opens (``axi_rdata[23]`` to ``[27]``); parasitics fail on the same nets; levels
+       (the partition's report says FAIL), rebuilt and record; 26 passed, DRC among them; setup +0.180 ns (0.732 on
+       run 67: the ECO round that places the named delay cells took it from 0.600 to 0.180 ns), hold +0.051 ns,
+       246.7 mW
    * - flat hold against the top's registers, slow / fast
      - +0.098 / +0.047 ns
      - +0.100 / +0.034 ns, but the check fails on the 5 partly annotated nets
@@ -131,5 +132,5 @@ Not done
 --------
 
 No build has yet run the ECO split and the locked diodes together through sign-off, and the five opens are not
-fixed. The DRC of run 69's top had not ended when these figures were taken. The views committed in ``views/`` stay
+fixed. The views committed in ``views/`` stay
 those of run 67, which passed sign-off.
