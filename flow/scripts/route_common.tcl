@@ -783,7 +783,77 @@ proc unroute_changed {snapshot} {
     puts "Nets unrouted for the repair: $count of [dict size $nets] changed"
 }
 
-# Route in detail, then repair the antennas that remain within the margin and route again, twice at most
+# Boxes of a net's wires as {layer xmin ymin xmax ymax}; a via gives its box on both of its metals
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend boxes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] {*}$box]
+            }
+        }
+    }
+    $itr -delete
+    return $boxes
+}
+
+proc boxes_touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Signal nets whose wires touch none of a port pin's shapes on the pin's layer. The detailed router reports no
+# open: on run 69's top, its repair passes in the ECO round rerouted five north-edge outputs that the round had
+# not unrouted, and joined each driver to its port diode but left the pin 3.8 um away.
+proc open_port_nets {} {
+    set open {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] == 0} continue
+        set pins {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set joined 0
+        foreach shape [wire_boxes $net] {
+            foreach pin $pins {
+                if {[lindex $shape 0] eq [lindex $pin 0] && [boxes_touch [lrange $shape 1 4] [lrange $pin 1 4]]} {
+                    set joined 1
+                    break
+                }
+            }
+            if {$joined} break
+        }
+        if {!$joined} {
+            lappend open $net
+        }
+    }
+    return $open
+}
+
+# Route in detail, then repair the antennas that remain within the margin and route again, twice at most. A port
+# net that the router left off its pin loses its wires and is routed again, twice at most; one still open stops
+# the stage (FLW 58).
 proc route_in_detail {report_dir build_dir} {
     detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
     for {set round 1} {$round <= 2} {incr round} {
@@ -795,6 +865,20 @@ proc route_in_detail {report_dir build_dir} {
         puts "Antenna repair after detailed route, round $round: $added diodes"
         if {$added == 0} break
         connect_supplies
+        detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
+    }
+    for {set round 1} {1} {incr round} {
+        set open [open_port_nets]
+        puts "Port nets off their pins after detailed route, round $round: [llength $open]"
+        if {[llength $open] == 0} break
+        set names [lmap net $open {$net getName}]
+        if {$round > 2} {
+            utl::error FLW 58 "port nets left off their pins after two reroutes: [join $names { }]"
+        }
+        puts "Routed again: [join $names { }]"
+        foreach net $open {
+            odb::dbWire_destroy [$net getWire]
+        }
         detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
     }
 }
