@@ -176,5 +176,36 @@ for {set bit 32} {$bit < 40} {incr bit} {
 }
 set_io_pin_constraint -pin_names $own_chain_pins -region [format "top:%.2f-%.2f" [expr {$die_width / 2 - 200}] [expr {$die_width / 2}]]
 
-exclude_io_pin_region -region bottom:* -region [format "right:0-%.2f" $keepout]
+# Keep the north edge's pins off the TopMetal1 strap pairs, which the power grid puts where the partitions' supply
+# pins are (the same offset as the grid's). Each strap drops a via stack from Metal1 to TopMetal1 on the top row's
+# rails, which fills Metal2 to Metal5 right under the edge: on run 69 five outputs over one VDD strap could reach
+# their pins only along the two Metal3 tracks above its stack, and the ECO round's reroute left them open. A pair
+# takes from 2 um west of the VDD strap's centre line to 2 um east of the VSS strap's edge, with 1.5 um to spare.
+set first_partition [lindex $partitions 0]
+set vdd_pin_x 1e30
+foreach iterm [$first_partition getITerms] {
+    if {[[$iterm getMTerm] getName] ne "VDD"} continue
+    foreach pin [[$iterm getMTerm] getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+            set vdd_pin_x [expr {min($vdd_pin_x, ([microns [$box xMin]] + [microns [$box xMax]]) / 2)}]
+        }
+    }
+}
+if {$vdd_pin_x > 1e29} {
+    utl::error FLW 55 "no TopMetal1 VDD pin on [$first_partition getName]"
+}
+set core_x0 [microns [[[block] getCoreArea] xMin]]
+set strap_centre [expr {$core_x0 + fmod([microns [lindex [$first_partition getOrigin] 0]] + $vdd_pin_x - $core_x0, \
+    $strap_pitch)}]
+set strap_regions {}
+for {set x $strap_centre} {$x - $strap_width / 2 < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    set x0 [expr {max(0.0, $x - $strap_width / 2 - 1.5)}]
+    set x1 [expr {min($die_width, $x + $strap_width / 2 + $strap_pair_spacing + $strap_width + 1.5)}]
+    lappend strap_regions -region [format "top:%.2f-%.2f" $x0 $x1]
+}
+puts [format "North edge pins kept off %d TopMetal1 strap pairs from %.2f um" [expr {[llength $strap_regions] / 2}] \
+    $strap_centre]
+
+exclude_io_pin_region -region bottom:* -region [format "right:0-%.2f" $keepout] {*}$strap_regions
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
