@@ -791,3 +791,36 @@ fill.
        pin slew at slow): one leaf split, the failing pin from 0.284 to 0.178 ns at slow; sign-off without
        ``--release``: 29 checks passed, clocks among them, failed only ``rebuilt`` and ``record``
        (``port_diodes_locked.rst``)
+   * - 72
+     - top
+     - ECO (probe)
+     - top +0.180
+     - 0
+     - top +0.157 / +0.051 (ECO stage)
+     - 0
+     - 0
+     - top 350,039
+     - run 69's routed top through the ECO stage of commit 6dae100 at 8 threads: the five open outputs came back as
+       on run 69 and ``route_in_detail`` rerouted them, 0 open, 0 violations; 2,218 s (``port_diodes_locked.rst``)
+   * - 73
+     - top
+     - detailed route (probe)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - top 350,039
+     - run 69's ``eco.odb`` with the five open nets' wires destroyed and routed again at 4 threads: 28 iterations to
+       0 violations, all five pins joined (``port_diodes_locked.rst``)
+   * - 74
+     - top
+     - grid (probe)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - run 69's top netlist through the floorplan, scan and grid stages of commit 3e8996b: 0 of 124 north signal pins
+       over a TopMetal1 strap or within 1.5 um of one (35 over one on run 69) (``port_diodes_locked.rst``)

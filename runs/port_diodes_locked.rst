@@ -90,10 +90,45 @@ databases (``dbWireDecoder``) shows where they opened:
    eco    axi_rdata[27]  10 points, x 1901.28 to 1918.08, y 3887.52 to 3901.80 um
    routed axi_rdata[22]  14 points, y 3895.08 to 3905.58 um; the same after the ECO (not open)
 
-The route stage's wires reach the pins; after the ECO's round, which removes and routes again the wires of every net
-whose pins changed or moved, they end about 3.8 um short of them. So the ECO's reroute opened them, on nets whose
-diodes stand under the pins. Why these nets were rerouted, and why the router did not reach the pin the second time,
-is not yet read. Under run 67, legalization had spread the same diodes along the edge.
+The route stage's wires reach the pins; after the ECO's round they end about 3.8 um short of them.
+
+Why they opened
+^^^^^^^^^^^^^^^
+
+The ECO round did not unroute these nets: their driver, diode and pins were the same in ``routed.odb`` and
+``eco.odb`` (``Nets unrouted for the repair: 54 of 75 changed`` lists none of them), and their guides cover the pin's
+gcell on Metal1 to Metal4. The detailed router rerouted them in its own repair passes, after the round's antenna
+repair had added 4 diodes elsewhere, and reported 0 violations at the end with the pins left off. Listing every shape
+in the window around the pins (``openroad -python``, run 69's ``eco.odb``) gives the cause:
+
+.. code-block:: text
+
+   PIN axi_rdata[23] Metal4 1896.86 3905.28 1897.06 3906.00  ... axi_rdata[27] Metal4 1900.70 3905.28 1900.90 3906.00
+   SPECIAL VDD TopMetal1 1897.00 931.64 1901.00 3906.00      (a channel strap, to the die's north edge)
+   SPECIAL VDD via       1897.01 3904.52 1900.99 3904.96      (Via1 to Via4 on the top row's rail, Metal1 to Metal5)
+   SPECIAL VDD via       1897.00 3904.11 1901.00 3905.37      (TopVia1)
+   SPECIAL VDD Metal5    1897.01 3904.43 1900.99 3905.05
+
+The five pins stand over one VDD strap, whose via stack from the top row's rail fills Metal2 to Metal5 across the
+strap's 4 um, 0.3 um below the pins. Metal4 cannot come up to them from the south, and only the two Metal3 tracks
+above the stack (y 3905.16 and 3905.58 um) reach them from the sides, for five nets. The route stage found that
+way once; the ECO's repair passes did not, and the router gave up the pins without a report. Under run 67 the same
+pins stood over the same strap, but their diodes, spread along the edge by legalization, did not hold the rows under
+them. 35 of the top's 124 north signal pins stood over a strap on run 69's floorplan, 55 within 1.5 um of one.
+
+Two fixes followed, each tried on run 69's databases:
+
+- ``open_port_nets`` (``route_common.tcl``) lists the signal nets whose wires touch none of a port pin's shapes on the
+  pin's layer; it found the 5 nets on run 69's ``eco.odb`` and ``final.odb`` and none on its ``routed.odb`` or on the
+  partition's ``final.odb``. ``route_in_detail`` now destroys such nets' wires and routes again, twice at most, and
+  stops the stage with FLW 58 if one stays open. Run on run 69's ``eco.odb`` at 4 threads (run 73), the reroute of the
+  five nets took 28 detailed-route iterations to 0 violations, and the check then found none open. The whole ECO
+  stage of run 69's routed top with this change (run 72, 8 threads) reproduced the five opens, rerouted them, ended
+  with 0 open and 0 violations, and took 2,218 s against 1,055 s.
+- The top's floorplan keeps the north edge's pins off each TopMetal1 strap pair, from 1.5 um west of the VDD strap to
+  1.5 um east of the VSS strap (the grid's own offset from the partitions' VDD pin, 74 pairs). On run
+  69's netlist the floorplan, scan and grid stages then put 0 of the 124 north signal pins over a strap or within
+  1.5 um of one (run 74, floorplan to grid only).
 
 The partition's clock slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,9 +163,21 @@ then estimated from placement until they are routed.
 The top's routed layout of run 69 is ``run69_oot_trigger_final.png``, written by its finish stage
 (``flow/scripts/finish.tcl``).
 
+The top's setup after the ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 69's top read +0.600 ns of setup on its extracted wires before the ECO round and +0.180 ns after it. The worst
+path after it runs from ``u_axi_regfile.agree_window[3]`` to ``u_axi_regfile.delay[25]``, through three buffers that
+the round's ``repair_design`` added: ``fanout9700`` (``sg13g2_buf_4``) drove 14 loads in ``routed.odb``, against the
+fanout limit of 8 in the Liberty, and ``repair_design`` split them under ``fanout11846`` to ``fanout11844``
+(``sg13g2_buf_2``), the first driving 0.149 pF at 0.477 ns of slew at slow. Four such fanout violations stood in the
+route stage's final report (``route_electrical.rpt``: ``fanout9700/X`` 14, ``place7638/X`` 14, ``wire11030/X`` 11,
+``wire11035/X`` 9) after its extraction repair rounds, whose ``repair_timing`` merges loads when it removes buffers.
+With them fixed, ``repair_timing`` started at +0.042 ns on that endpoint and stopped at +0.184 ns after one pin swap,
+over its ECO margin of 0.05 ns; sign-off read +0.180 ns. The loss is the fanout repair's sizing, not the delay cells.
+
 Not done
 --------
 
-No build has yet run the ECO split and the locked diodes together through sign-off, and the five opens are not
-fixed. The views committed in ``views/`` stay
-those of run 67, which passed sign-off.
+No build has yet run the ECO split, the locked diodes, the port-net reroute and the strap-free north pins together
+through sign-off. The views committed in ``views/`` stay those of run 67, which passed sign-off.
