@@ -83,6 +83,9 @@ the 30 um west channel, and the first global route of the top overflowed 2,828 t
 ``scan_en``, ``scan_mode`` and the top's own chains 32 to 39 stay on the north edge's west half: the test controls at its
 west end, above the west channel that takes them down to every partition, and the top's chains at its east end, nearest
 the top's logic. AXI4-Lite is on the north edge over the east strip, the frame on the east edge above the keep-out.
+No north pin stands over a TopMetal1 strap pair or within 1.5 um of one: each strap's via stack on the top row's rail
+fills Metal2 to Metal5 just under the edge, and on run 69 five outputs over one VDD strap were left open by the ECO's
+reroute (``runs/port_diodes_locked.rst``).
 
 The crossing buffer (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 by 118.78 um) sits near the east edge at mid-height with
 80 um of logic east of it. It stands in R0 with its pins facing south toward the logic. Turned to face west, its Metal4

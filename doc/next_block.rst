@@ -406,9 +406,13 @@ beside the nearest gate of every input port and beside the pin of every output p
 before each legalization after a repair, so that a hold cell put on a port's net later still has the diode beside it.
 Each diode goes to the free legal site nearest its target and is locked there, so that legalization moves the
 neighbours and not the diode; it moves again only when its target is more than ``antenna_keep_distance`` (10 um)
-away. On run 69 that cleared the whole-GDS antenna check at both levels, and left 5 top outputs open where their
-diodes stood in the top rows right under pins 0.96 um apart (``runs/port_diodes_locked.rst``): read those nets first
-when you use the locking on a dense pin edge.
+away. On run 69 that cleared the whole-GDS antenna check at both levels, and left 5 top outputs open
+(``runs/port_diodes_locked.rst``). Those pins stood over a TopMetal1 supply strap, whose via stack from the top row's
+rail fills Metal2 to Metal5 right under the die's edge, so that two Metal3 tracks served five pins; the detailed
+router's repair passes in the ECO round left them off without a report. Two rules came of it. Keep every pin on an
+edge that the rails meet off the strap pairs (``exclude_io_pin_region`` over each pair, 1.5 um to spare, in the top's
+``floorplan.tcl``). And check after every detailed route that each port net's wires touch its pin
+(``open_port_nets``): ``route_in_detail`` routes such a net again, twice at most, and stops the stage with FLW 58.
 Both levels repair antennas against cumulative ratios lowered by 10% (``with_antenna_margin`` and ``antenna_margin``).
 The repair's own ``-ratio_margin`` acts on partial ratios only, which the kit does not state for its metals, and with
 it a scan flop at 198.3 by the checker's count read 200.7 in the GDS. The views stage adds each pin's gate area and
