@@ -824,3 +824,18 @@ fill.
      - not measured
      - run 69's top netlist through the floorplan, scan and grid stages of commit 3e8996b: 0 of 124 north signal pins
        over a TopMetal1 strap or within 1.5 um of one (35 over one on run 69) (``port_diodes_locked.rst``)
+   * - 71
+     - both
+     - sign-off
+     - partition +0.150; top +0.436
+     - 0
+     - partition +0.100 / +0.043; top +0.167 / +0.050 (ECO stage)
+     - 0
+     - 0
+     - partition 581,033; top 347,550 (ECO stage)
+     - ``make -k -j4 signoff`` in a fresh clone at commit 3e8996b (port-net open check and reroute, north pins off the
+       strap pairs, ECO clock leaf split, locked port diodes); partition SIGNOFF PASS with ``--release`` at commits
+       3242184 and 8d8e0e3 (clock slew 102.9 ps at typical); top sign-off: see ``release_signoff.rst``; whole-GDS
+       antenna PASS at both levels (0 markers); scan, four-state power-up and cell lists pass; flat passes against
+       the top's registers and misses hold at fast by 0.007 ns against all registers; top detailed route 2,403 s
+       with no stall (``release_signoff.rst``, ``run71_oot_trigger_final.png``)

@@ -1,6 +1,88 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 71
+------
+
+Run 71 is ``make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` in a fresh clone of commit 3e8996b, started at
+04:34 UTC. Against run 69 it carries the port-net open check and reroute of ``route_in_detail`` (commit 6dae100) and
+the top's north pins kept off the TopMetal1 strap pairs (commit 3e8996b) (``port_diodes_locked.rst``), besides the
+ECO's clock leaf split and the locked port diodes of run 69. It wrote the partition's GDS at 06:27 and the top's at
+07:42, and make ended at about 08:20.
+
+The make's own partition sign-off failed only ``rebuilt``, because the clone's ``views/`` were run 67's, so the top's
+sign-off did not start behind it. The sign-off runs below ran on the same build folder from a second clone, pulled to
+the commits that add run 71's views (no stage input changed):
+
+.. code-block:: text
+
+   commit 9247a91 (partition views), --record, 06:38 to 07:15 UTC, beside the top's stages
+   SIGNOFF PASS oot_subsector: 30 passed; not applicable: frozen, levels, faults, record
+   commit 3242184 (its figures in runs/signoff.csv), --release, 07:15 to 07:29 UTC
+   PASS  clocks       16 of 16 items passed, 358 s
+   PASS  drc          3 of 3 items passed, 846 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS oot_subsector: 31 passed; not applicable: frozen, levels, faults
+   commit 8d8e0e3 (the top's views too), --release, 08:24 to 08:35 UTC, at 14 cores
+   SIGNOFF PASS oot_subsector: 31 passed; not applicable: frozen, levels, faults
+
+The top's sign-off, ``signoff run --record`` at commit 8d8e0e3 with 14 cores from 08:45 UTC, had passed every check
+it had finished by 09:28, DRC still running:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 172 s
+   PASS  clocks       22 of 22 items passed, 342 s
+   PASS  routing      6 of 6 items passed, 356 s
+   PASS  ir           2 of 2 items passed, 832 s
+   PASS  mutants      2 of 2 items passed, 910 s
+   PASS  lvs          11 of 11 items passed, 1267 s
+
+The partition's clock slew at typical read 102.9 ps (run 69: 168.07 ps), setup +0.150 ns, hold +0.043 ns, 54.9 mW.
+
+========================================  ============
+step                                      wall time
+========================================  ============
+partition placement                       1,343 s (beside CI for its first half)
+partition clock tree                      150 s
+partition routing with extracted repair   4,099 s (one repair round)
+partition ECO (one clock leaf split)      877 s
+partition finish and views                289 s
+top placement and clock tree              975 s
+top routing with extracted repair         2,403 s (one repair round; run 69: 7,679 s)
+top ECO and finish                        877 s
+whole-GDS antenna check                   974 s (partition) and 2,014 s (top)
+========================================  ============
+
+The own checks of the same make, on run 71's layouts:
+
+.. code-block:: text
+
+   check_cells: every cell of cts, grt, routed, eco and final in its role's list, both levels
+   SCAN PASS (partition), SCAN PASS (top)
+   ANTENNA PASS 0 markers (partition), ANTENNA PASS 0 markers (top)
+   XCHECK PASS
+   FLAT func slow top 0.150 0.000 0.100 0.000 2.574 0.284 PASS
+   FLAT func fast top 3.784 0.000 0.041 0.000 3.784 0.109 PASS
+   FLAT scan_shift slow top 25.909 0.000 0.100 0.000 25.909 0.284 PASS
+   FLAT scan_shift fast top 28.074 0.000 0.041 0.000 28.074 0.109 PASS
+   FLAT func slow all 0.150 0.000 0.068 0.000 2.608 0.174 PASS
+   FLAT func fast all 3.642 0.000 -0.007 -0.007 3.642 0.045 FAIL
+   FLAT scan_shift slow all 26.505 0.000 0.068 0.000 26.505 0.174 PASS
+   FLAT scan_shift fast all 28.337 0.000 -0.007 -0.007 28.387 0.045 FAIL
+   Correlation: missed, global route capacitance within 10% on 52.1% of the nets (partition)
+   Setup WNS gap to extraction: 129 ps with the fitted RC; escapes 0 at every stage (partition)
+   Correlation: missed, global route capacitance within 10% on 50.7% of the nets (top)
+   Setup WNS gap to extraction: 22 ps with the fitted RC; escapes 0 at every stage (top)
+
+Flat hold against the mean of all registers misses by 0.007 ns at fast at the scan data input of
+``u_link_reset.u_release.first_stage`` (against the top's registers, which sign-off and the hand-off constraints
+use, +0.041 ns). The capacitance target stays missed (``rc_correlation`` in ``signoff/pending``).
+
+Runs 65 to 67
+-------------
+
 Run 67 is ``make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` in a fresh clone of commit 8959901, with the
 generic stage scripts and the changes of ``antenna_clock_pins.rst``. It started at 16:53 UTC, wrote the partition's GDS
 at 17:41 and the top's at 18:22, and ended at 18:38. The partition's sign-off failed only ``rebuilt``, because the

@@ -6,50 +6,40 @@ back under three velocity hypotheses, fits time against radius, votes, cancels g
 crossing and sends a 66-bit frame at a fixed latency. It is built as four hardened subsector partitions (`oot_subsector`,
 four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 single-port SRAM).
 
-![Routed top level: four partitions on the west, the PLL keep-out in the south-east](runs/oot_trigger_final.png)
+![Routed top level of run 71: four partitions on the west, the PLL keep-out in the south-east](runs/run71_oot_trigger_final.png)
 
-**Status: both levels pass sign-off on one clean build, with the fitted RC in every stage.** Run 67 is `make -k -j4
-signoff` in a fresh clone of commit 8959901 (`runs/README.rst`, `runs/antenna_clock_pins.rst`,
-`runs/release_signoff.rst`). It rebuilt both levels from synthesis to GDS with the generic stage scripts, and
-`signoff run --release` then gave SIGNOFF PASS at both levels on that build (commit d9596bd, which adds its hand-off
-views and changes no stage input): the partition with 31 checks (setup +0.081 ns, hold +0.054 ns, 54.9 mW) and the top
-with 32 (setup +0.732 ns, hold +0.035 ns, 246.9 mW with its partitions), DRC and LVS clean. The same build passed the
-four-state power-up check, the scan simulation through both final netlists, the cell-list check at every stage, flat
-timing against the top's registers in every mode and corner, the hand-off constraints check, the whole-GDS antenna
-check of the partition, and the endpoint rule and the setup WNS target of the RC correlation at both levels. Its
-LEF, Liberty and hand-off constraints are committed in `views/` and held to the built ones by sign-off. `make signoff`
-still ends in failure, because these own checks miss (`signoff/pending`):
+**Status: the partition passes sign-off on run 71, a clean build of commit 3e8996b with the locked port diodes, and the
+whole-GDS antenna check passes on it at both levels; the top's sign-off of the same build was still running at the
+last update.** Run 71 is `make -k -j4 signoff` in a fresh clone of commit
+3e8996b (`runs/release_signoff.rst`, `runs/port_diodes_locked.rst`). It rebuilt both levels from synthesis to GDS. The
+make's own partition sign-off failed only `rebuilt`, since that clone still held run 67's views, and so the top's did
+not start behind it; `signoff run` then ran on the same build folder from a clone pulled to the commits that add run
+71's views (no stage input changed):
 
-- Antennas of the whole GDS at the top (`tests/antenna/run.sh`): 3 gates (6 gate shapes) stand at ratios up to 239.1
-  against 200, at Metal3, where legalization left a port diode 30 to 55 um from its gate or pin along the partitions'
-  crowded east edge. Run 66 had 12 shapes at the top up to 234.7 and 2 in the partition at 200.7; diodes at the output
-  pins, diodes kept beside the nearest gate after every repair, and a repair margin that acts on the kit's cumulative
-  ratios cleared the partition and the rest. Run 69 locked each diode on the free site nearest its target, and the
-  check passed at both levels (0 markers), but that build did not sign off (below).
-- Flat timing against the mean of all registers, the partitions' included, misses hold at slow by 0.019 ns at the
-  scan data input of a top register fed by `scan_in[36]`. Balancing the partitions' clock pins at the top took the
-  fast-corner miss of run 66 (-0.056 ns on link inputs of `u_subsector_0`) to +0.011 ns. Sign-off and the hand-off
-  constraints count the port budgets from the top's registers, and against them flat timing passes. A delay cell on
-  that pin passed flat timing everywhere in an incremental build (run 68) that did not reach sign-off.
-- Capacitance estimates within 10% of extraction on 52.2% (partition) and 49.5% (top) of the nets over 100 um, against
+- partition: SIGNOFF PASS with `--release` at commits 3242184 and 8d8e0e3, 31 checks (setup +0.150 ns, hold +0.043 ns,
+  clock slew 102.9 ps at typical, 54.9 mW), DRC and LVS clean;
+- top: `signoff run --record` at commit 8d8e0e3 (its views committed), started at 08:45 UTC, had passed 30 checks
+  by 09:28, routing (no open), LVS, slack, clocks, electrical, corners, ir and mutants among them, with DRC still
+  running (`runs/release_signoff.rst`); the ECO stage read setup +0.436 ns and hold +0.050 ns.
+
+The same build passed the whole-GDS antenna check at both levels (0 markers), the four-state power-up check, the scan
+simulation through both final netlists, the cell-list check at every stage, flat timing against the top's registers in
+every mode and corner (hold +0.100 ns at slow, +0.041 ns at fast), and the endpoint rule and the setup WNS target of
+the RC correlation at both levels (gaps 129 and 22 ps). Its LEF, Liberty and hand-off constraints are committed in
+`views/` and held to the built ones by sign-off. `make signoff` still ends in failure, because these own checks miss
+(`signoff/pending`):
+
+- Flat timing against the mean of all registers, the partitions' included, misses hold at fast by 0.007 ns at the scan
+  data input of `u_link_reset.u_release.first_stage`. Against the top's registers, which sign-off and the hand-off
+  constraints count from, flat timing passes.
+- Capacitance estimates within 10% of extraction on 52.1% (partition) and 50.7% (top) of the nets over 100 um, against
   90%. A density-aware fit reached 68.3% (`runs/rc_density_fit.rst`).
 
-**Run 69, the next build, did not sign off** (`runs/port_diodes_locked.rst`). It is `make -k -j4 signoff` in a fresh
-clone of commit c3e3b8c, with the port diodes locked, the delay cell at chain 36's first register and the top
-synthesized with the partition as a black box. The whole-GDS antenna check passed at both levels, and flat hold
-against all registers read +0.007 ns at slow, but:
-
-- the top has 5 open outputs, `axi_rdata[23]` to `axi_rdata[27]`, whose locked diodes stand in the top rows right
-  under their pins on the north edge (sign-off's routing and LVS checks fail; flat timing fails on the same nets and
-  read -0.034 ns of hold at fast against all registers). Their wires reach the pins after the route stage and end
-  3.8 um short of them after the ECO's reroute; why is not yet read.
-- the partition failed sign-off's clock slew at typical on one register (168.07 ps against 150) of a hit-memory
-  write clock leaf that spans about 800 um. The ECO stage now splits such leaves (commit 67c6d91); on run 69's routed
-  partition that took the pin from 0.284 to 0.178 ns at slow and sign-off's clocks check passed (run 70, a probe).
-- the top's detailed route stalled for 58 minutes on one worker, and the top's setup WNS estimate at global route
-  stood 200 ps from extraction (121 ps on run 67).
-
-The hand-off views in `views/` remain those of run 67.
+Run 71 fixed what stopped run 69 (`runs/port_diodes_locked.rst`): five top outputs whose pins stood over a TopMetal1
+strap's via stack were left open by the ECO's reroute. The top's north pins now keep off the strap pairs, and every
+detailed route checks that each port net reaches its pin and routes it again if not. The ECO's clock leaf split took
+the partition's worst clock pin from 168.07 to 102.9 ps at typical. The top's detailed route took 2,403 s (run 69:
+7,679 s with a 58-minute stall).
 
 **RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
 for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
@@ -67,15 +57,15 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.081 ns, top +0.732 ns (sign-off); flat +0.081 ns | run 67 |
-| hold at slow and fast | WNS >= 0 | partition +0.054 ns, top +0.035 ns (sign-off); flat +0.047 ns against the top's registers, -0.019 ns against all registers | run 67 (`runs/antenna_clock_pins.rst`) |
-| clock slew | at most 150 ps | partition 90.2 ps; top passes sign-off's clocks check | runs 44 and 43 |
-| static IR drop | 1.5% a level | partition 0.033%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | runs 44 and 43 |
-| DRC and LVS | clean, no waiver | clean at both levels | run 67 |
-| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.2%, top 49.5% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 67, `runs/rc_density_fit.rst` |
-| estimates within 150 ps of extracted setup WNS | 150 ps | partition 15 ps, top 121 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 67 (`correlate.tcl`) |
-| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | partition passes; top 6 gate shapes (3 gates), up to 239.1 (12 up to 234.7 on run 66); both levels pass on run 69, which did not sign off | run 67, run 69 |
-| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--release` | run 67, commit 8959901 (views at d9596bd); earlier runs 65 and 66 |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.150 ns, top +0.436 ns (ECO stage; sign-off's slack check passed); flat +0.150 ns | run 71 |
+| hold at slow and fast | WNS >= 0 | partition +0.043 ns, top +0.050 ns (ECO stage; sign-off's slack check passed); flat +0.041 ns against the top's registers, -0.007 ns against all registers | run 71 (`runs/release_signoff.rst`) |
+| clock slew | at most 150 ps | partition 102.9 ps; top passes sign-off's clocks check | run 71 |
+| static IR drop | 1.5% a level | partition 0.034%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 71 |
+| DRC and LVS | clean, no waiver | clean at both levels | run 71 |
+| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.1%, top 50.7% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 71, `runs/rc_density_fit.rst` |
+| estimates within 150 ps of extracted setup WNS | 150 ps | partition 129 ps, top 22 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 71 (`correlate.tcl`) |
+| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | both levels pass, 0 markers (run 67's top: 6 gate shapes up to 239.1) | run 71 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with `--release`; top sign-off not finished at the last update | run 71, commit 3e8996b (views at 8d8e0e3); earlier runs 65 to 67 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -83,14 +73,14 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met by run 67 (commit 8959901), SIGNOFF PASS at both levels with `--release` (runs 65 and 66 before it); the flow as it stands now has not yet passed: run 69 (commit c3e3b8c) failed on 5 open top outputs and one partition clock pin |
-| item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 67 at both levels |
+| one clean build passes sign-off at both levels | met by run 67 (commit 8959901); run 71 (commit 3e8996b): partition SIGNOFF PASS with `--release`, the top's sign-off not finished at the last update |
+| item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 71 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
-| item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 52.2% and 49.5% on run 67 (listed in `signoff/pending`) |
-| item 8, estimates within 150 ps of extracted setup WNS | met: 15 and 121 ps on run 67 |
+| item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 52.1% and 50.7% on run 71 (listed in `signoff/pending`) |
+| item 8, estimates within 150 ps of extracted setup WNS | met: 129 and 22 ps on run 71 |
 | item 8, fixed stage margins with their correlation data | met: 0.3, 0.2 and 0.2 ns, `doc/next_block.rst` |
-| item 8, no endpoint that met its margin fails sign-off | met: no escape at either level on run 67 |
-| hand-over of layouts, abstract, timing model, set-up and stage scripts | met: views built and committed; the stage scripts name nothing of this block (`make check-generic` passes, `runs/generic_scripts.rst`) |
+| item 8, no endpoint that met its margin fails sign-off | met: no escape at either level on run 71 |
+| hand-over of layouts, abstract, timing model, set-up and stage scripts | met: run 71's views built and committed; the stage scripts name nothing of this block (`make check-generic` passes, `runs/generic_scripts.rst`) |
 
 ## Using the repository
 
