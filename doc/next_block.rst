@@ -6,8 +6,8 @@ generates from the installed PDK and from one set of stage scripts that serve bo
 stage scripts and their margins over for the chip's next block. The fixes this block needed are in the scripts, and
 their figures come from the runs that made them. Run numbers are those of the run table in ``runs/README.rst``.
 
-The layouts that passed sign-off at both levels are run 67, a clean build of commit 8959901 with the generic scripts
-described here, each level estimating with its own fitted RC. Before the port diodes at the outputs, the antenna
+The layouts that passed sign-off at both levels are run 71, a clean build of commit 3e8996b with the generic scripts
+described here, each level estimating with its own fitted RC (run 67, commit 8959901, before it). Before the port diodes at the outputs, the antenna
 margin and the partitions' clock pin balance went in, the same scripts rebuilt run 66's databases and netlists of
 both levels byte for byte (``runs/generic_scripts.rst``).
 

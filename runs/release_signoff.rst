@@ -26,8 +26,7 @@ the commits that add run 71's views (no stage input changed):
    commit 8d8e0e3 (the top's views too), --release, 08:24 to 08:35 UTC, at 14 cores
    SIGNOFF PASS oot_subsector: 31 passed; not applicable: frozen, levels, faults
 
-The top's sign-off, ``signoff run --record`` at commit 8d8e0e3 with 14 cores from 08:45 UTC, had passed every check
-it had finished by 09:28, DRC still running:
+The top's sign-off, ``signoff run --record`` at commit 8d8e0e3 with 14 cores, ran from 08:45 to 09:40 UTC:
 
 .. code-block:: text
 
@@ -35,9 +34,16 @@ it had finished by 09:28, DRC still running:
    PASS  slack        39 of 39 items passed, 172 s
    PASS  clocks       22 of 22 items passed, 342 s
    PASS  routing      6 of 6 items passed, 356 s
-   PASS  ir           2 of 2 items passed, 832 s
-   PASS  mutants      2 of 2 items passed, 910 s
    PASS  lvs          11 of 11 items passed, 1267 s
+   PASS  drc          3 of 3 items passed, 3127 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=3.4755e+05 wire_length_um=1.9169e+06 power_mw=246.02 setup_slack_ns=0.43591
+            hold_slack_ns=0.05026 timed_endpoints=14027 exceptions=10 excepted_endpoints=4104
+   SIGNOFF PASS oot_trigger: 31 passed; not applicable: frozen, faults, record
+
+Its figures are in ``runs/signoff.csv``. The top's ``signoff run --release`` on the same build follows at the commit
+that records them.
 
 The partition's clock slew at typical read 102.9 ps (run 69: 168.07 ps), setup +0.150 ns, hold +0.043 ns, 54.9 mW.
 

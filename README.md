@@ -8,9 +8,8 @@ four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 sing
 
 ![Routed top level of run 71: four partitions on the west, the PLL keep-out in the south-east](runs/run71_oot_trigger_final.png)
 
-**Status: the partition passes sign-off on run 71, a clean build of commit 3e8996b with the locked port diodes, and the
-whole-GDS antenna check passes on it at both levels; the top's sign-off of the same build was still running at the
-last update.** Run 71 is `make -k -j4 signoff` in a fresh clone of commit
+**Status: both levels pass sign-off on run 71, a clean build of commit 3e8996b with the locked port diodes, and the
+whole-GDS antenna check passes on it at both levels.** Run 71 is `make -k -j4 signoff` in a fresh clone of commit
 3e8996b (`runs/release_signoff.rst`, `runs/port_diodes_locked.rst`). It rebuilt both levels from synthesis to GDS. The
 make's own partition sign-off failed only `rebuilt`, since that clone still held run 67's views, and so the top's did
 not start behind it; `signoff run` then ran on the same build folder from a clone pulled to the commits that add run
@@ -18,9 +17,9 @@ not start behind it; `signoff run` then ran on the same build folder from a clon
 
 - partition: SIGNOFF PASS with `--release` at commits 3242184 and 8d8e0e3, 31 checks (setup +0.150 ns, hold +0.043 ns,
   clock slew 102.9 ps at typical, 54.9 mW), DRC and LVS clean;
-- top: `signoff run --record` at commit 8d8e0e3 (its views committed), started at 08:45 UTC, had passed 30 checks
-  by 09:28, routing (no open), LVS, slack, clocks, electrical, corners, ir and mutants among them, with DRC still
-  running (`runs/release_signoff.rst`); the ECO stage read setup +0.436 ns and hold +0.050 ns.
+- top: SIGNOFF PASS at commit 8d8e0e3 (`signoff run --record`, 08:45 to 09:40 UTC), 31 checks (setup +0.436 ns, hold
+  +0.050 ns, 246.0 mW with its partitions), DRC and LVS clean, no open net; its `--release` run follows on the same
+  build (`runs/release_signoff.rst`).
 
 The same build passed the whole-GDS antenna check at both levels (0 markers), the four-state power-up check, the scan
 simulation through both final netlists, the cell-list check at every stage, flat timing against the top's registers in
@@ -57,15 +56,15 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.150 ns, top +0.436 ns (ECO stage; sign-off's slack check passed); flat +0.150 ns | run 71 |
-| hold at slow and fast | WNS >= 0 | partition +0.043 ns, top +0.050 ns (ECO stage; sign-off's slack check passed); flat +0.041 ns against the top's registers, -0.007 ns against all registers | run 71 (`runs/release_signoff.rst`) |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.150 ns, top +0.436 ns (sign-off); flat +0.150 ns | run 71 |
+| hold at slow and fast | WNS >= 0 | partition +0.043 ns, top +0.050 ns (sign-off); flat +0.041 ns against the top's registers, -0.007 ns against all registers | run 71 (`runs/release_signoff.rst`) |
 | clock slew | at most 150 ps | partition 102.9 ps; top passes sign-off's clocks check | run 71 |
 | static IR drop | 1.5% a level | partition 0.034%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 71 |
 | DRC and LVS | clean, no waiver | clean at both levels | run 71 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.1%, top 50.7% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 71, `runs/rc_density_fit.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 129 ps, top 22 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 71 (`correlate.tcl`) |
 | antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | both levels pass, 0 markers (run 67's top: 6 gate shapes up to 239.1) | run 71 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with `--release`; top sign-off not finished at the last update | run 71, commit 3e8996b (views at 8d8e0e3); earlier runs 65 to 67 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with `--release`, top SIGNOFF PASS (`--record`; its `--release` run follows) | run 71, commit 3e8996b (views at 8d8e0e3); earlier runs 65 to 67 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -73,7 +72,7 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met by run 67 (commit 8959901); run 71 (commit 3e8996b): partition SIGNOFF PASS with `--release`, the top's sign-off not finished at the last update |
+| one clean build passes sign-off at both levels | met by run 71 (commit 3e8996b, views at 8d8e0e3): SIGNOFF PASS at both levels, the partition with `--release`; and by run 67 (commit 8959901) with `--release` at both levels |
 | item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 71 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
 | item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 52.1% and 50.7% on run 71 (listed in `signoff/pending`) |
