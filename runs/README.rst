@@ -835,8 +835,8 @@ fill.
      - partition 581,033; top 347,550 (ECO stage)
      - ``make -k -j4 signoff`` in a fresh clone at commit 3e8996b (port-net open check and reroute, north pins off the
        strap pairs, ECO clock leaf split, locked port diodes); partition SIGNOFF PASS with ``--release`` at commits
-       3242184 and 8d8e0e3 (clock slew 102.9 ps at typical); top SIGNOFF PASS at 8d8e0e3 (``--record``, 31 checks,
-       setup +0.436 ns, hold +0.050 ns, 246.0 mW); whole-GDS
+       3242184 and 8d8e0e3 (clock slew 102.9 ps at typical); top SIGNOFF PASS with ``--release`` at 3eb4a5a (32
+       checks, setup +0.436 ns, hold +0.050 ns, 246.0 mW); whole-GDS
        antenna PASS at both levels (0 markers); scan, four-state power-up and cell lists pass; flat passes against
        the top's registers and misses hold at fast by 0.007 ns against all registers; top detailed route 2,403 s
        with no stall (``release_signoff.rst``, ``run71_oot_trigger_final.png``)

@@ -42,8 +42,16 @@ The top's sign-off, ``signoff run --record`` at commit 8d8e0e3 with 14 cores, ra
             hold_slack_ns=0.05026 timed_endpoints=14027 exceptions=10 excepted_endpoints=4104
    SIGNOFF PASS oot_trigger: 31 passed; not applicable: frozen, faults, record
 
-Its figures are in ``runs/signoff.csv``. The top's ``signoff run --release`` on the same build follows at the commit
-that records them.
+Its figures are in ``runs/signoff.csv``. At commit 3eb4a5a, which records them, ``signoff run --release`` on the same
+build passed the top from 09:43 to 10:15 UTC, at 10 cores beside the CI run of the same commit:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS oot_trigger: 32 passed; not applicable: frozen, faults
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on the same commit, 11 steps.
 
 The partition's clock slew at typical read 102.9 ps (run 69: 168.07 ps), setup +0.150 ns, hold +0.043 ns, 54.9 mW.
 

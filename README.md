@@ -17,9 +17,9 @@ not start behind it; `signoff run` then ran on the same build folder from a clon
 
 - partition: SIGNOFF PASS with `--release` at commits 3242184 and 8d8e0e3, 31 checks (setup +0.150 ns, hold +0.043 ns,
   clock slew 102.9 ps at typical, 54.9 mW), DRC and LVS clean;
-- top: SIGNOFF PASS at commit 8d8e0e3 (`signoff run --record`, 08:45 to 09:40 UTC), 31 checks (setup +0.436 ns, hold
-  +0.050 ns, 246.0 mW with its partitions), DRC and LVS clean, no open net; its `--release` run follows on the same
-  build (`runs/release_signoff.rst`).
+- top: SIGNOFF PASS with `--release` at commit 3eb4a5a, which records its figures, 32 checks (setup +0.436 ns, hold
+  +0.050 ns, 246.0 mW with its partitions), DRC and LVS clean, no open net; before it, SIGNOFF PASS with `--record`
+  at 8d8e0e3 (`runs/release_signoff.rst`).
 
 The same build passed the whole-GDS antenna check at both levels (0 markers), the four-state power-up check, the scan
 simulation through both final netlists, the cell-list check at every stage, flat timing against the top's registers in
@@ -64,7 +64,7 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.1%, top 50.7% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 71, `runs/rc_density_fit.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 129 ps, top 22 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 71 (`correlate.tcl`) |
 | antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | both levels pass, 0 markers (run 67's top: 6 gate shapes up to 239.1) | run 71 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with `--release`, top SIGNOFF PASS (`--record`; its `--release` run follows) | run 71, commit 3e8996b (views at 8d8e0e3); earlier runs 65 to 67 |
+| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--release` | run 71, commit 3e8996b (views at 8d8e0e3); earlier runs 65 to 67 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -72,7 +72,7 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met by run 71 (commit 3e8996b, views at 8d8e0e3): SIGNOFF PASS at both levels, the partition with `--release`; and by run 67 (commit 8959901) with `--release` at both levels |
+| one clean build passes sign-off at both levels | met by run 71 (commit 3e8996b, views at 8d8e0e3): SIGNOFF PASS with `--release` at both levels (top at 3eb4a5a); and by run 67 (commit 8959901) with `--release` at both levels |
 | item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 71 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
 | item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 52.1% and 50.7% on run 71 (listed in `signoff/pending`) |
