@@ -287,6 +287,7 @@ module oot_subsector
       .link_bad_word     (link_bad_word[station]),
       .link_pointer_gray (link_pointer_gray[station]),
       .core_pointer      (free_crossing),
+      .core_phase        (free_phase),
       .core_aligned      (aligned),
       .boundary          (boundary),
       .core_steady       (core_steady),

@@ -10,6 +10,7 @@ module ring_monitor
   input  logic                          link_bad_word,
   input  logic [RING_ADDRESS_WIDTH-1:0] link_pointer_gray,
   input  logic [RING_ADDRESS_WIDTH-1:0] core_pointer,
+  input  logic [1:0]                    core_phase,
   input  logic                          core_aligned,
   input  logic                          boundary,
   input  logic                          core_steady,
@@ -21,14 +22,26 @@ module ring_monitor
   output logic                          fault
 );
 
+  localparam int POSITION_WIDTH = RING_ADDRESS_WIDTH + 2;
+  localparam int POSITION_RANGE = PHASES << RING_ADDRESS_WIDTH;
+
   logic                          aligned;
-  logic [1:0]                    aligned_delay;
+  logic [2:0]                    aligned_delay;
   logic [RING_ADDRESS_WIDTH-1:0] pointer_gray;
   logic [RING_ADDRESS_WIDTH-1:0] pointer_binary;
   logic [RING_ADDRESS_WIDTH-1:0] link_pointer;
+  logic [RING_ADDRESS_WIDTH-1:0] link_previous;
   logic [RING_ADDRESS_WIDTH-1:0] distance;
-  logic [RING_ADDRESS_WIDTH-1:0] reference;
-  logic [RING_ADDRESS_WIDTH-1:0] drift;
+  logic [POSITION_WIDTH-1:0]     distance_cycles;
+  logic [POSITION_WIDTH-1:0]     position_next;
+  logic [POSITION_WIDTH-1:0]     position;
+  logic [POSITION_WIDTH-1:0]     reference;
+  logic [POSITION_WIDTH:0]       difference;
+  logic [POSITION_WIDTH-1:0]     drift;
+  logic                          fresh;
+  logic                          moving;
+  logic [2:0]                    quiet;
+  logic                          stopped;
   logic                          judging;
   logic                          armed;
   logic                          steady;
@@ -62,34 +75,69 @@ module ring_monitor
     end
   end
 
-  // Measure the write-to-read distance
+  // Place each link word in core cycles
+  // The position is three times the word distance less the core phase, modulo three ring lengths, so it falls by one
+  // every core cycle and rises by three at every new word. A steady link gives the same position on every new word,
+  // whatever its phase, and a drift moves it one cycle at a time.
+  assign distance = link_pointer - core_pointer;
+  assign distance_cycles = {distance, 1'b0} + POSITION_WIDTH'(distance);
+  assign position_next = (distance_cycles >= POSITION_WIDTH'(core_phase))
+                         ? distance_cycles - POSITION_WIDTH'(core_phase)
+                         : distance_cycles + POSITION_WIDTH'(POSITION_RANGE) - POSITION_WIDTH'(core_phase);
+
+  // Register the count and its position
   // The count takes two more stages than the status bits, so a link reset, which clears the
   // Gray count in one step, is seen as lost alignment before the disturbed count reaches the check.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_pointer <= '0;
-      distance <= '0;
+      link_previous <= '0;
+      position <= '0;
+      fresh <= 1'b0;
     end else begin
       link_pointer <= pointer_binary;
-      distance <= link_pointer - core_pointer;
+      link_previous <= link_pointer;
+      position <= position_next;
+      fresh <= link_pointer == link_previous + 1'b1;
     end
   end
 
   // Hold off judging until the distance follows the status
-  // After a core reset the status bits are valid two cycles before the distance, so the alignment is
-  // taken again through two more flip-flops before the first distance counts as the reference.
+  // After a core reset the status bits are valid two cycles before the position and three before the new-word
+  // flag, so the alignment is taken again through three more flip-flops before a new word can set the reference.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_delay <= '0;
     end else begin
-      aligned_delay <= {aligned_delay[0], aligned};
+      aligned_delay <= {aligned_delay[1:0], aligned};
     end
   end
 
-  // Judge the distance against its value at alignment
-  assign judging = aligned && aligned_delay[1] && core_aligned;
-  assign drift = distance - reference;
-  assign steady = drift == '0 || drift == RING_ADDRESS_WIDTH'(1) || drift == '1;
+  // Judge the position against the one of the first new word
+  // A new word lands at most four cycles early or late (less than one crossing of drift, one cycle of
+  // synchronizer and one of rounding), and a link edge missed once lets the position fall six below the reference
+  // before the late word arrives. Seven below is a link that stopped or moved by more than one crossing.
+  assign difference = {1'b0, position} - {1'b0, reference};
+  assign drift = difference[POSITION_WIDTH] ? difference[POSITION_WIDTH-1:0] + POSITION_WIDTH'(POSITION_RANGE)
+                                            : difference[POSITION_WIDTH-1:0];
+  assign judging = aligned && aligned_delay[2] && core_aligned;
+  assign steady = drift <= POSITION_WIDTH'(4) || drift >= POSITION_WIDTH'(POSITION_RANGE - 6);
+
+  // Count the cycles since the count last moved
+  // A new word comes every three cycles, or two to four with the synchronizer, and one missed link edge leaves a
+  // gap of up to eight. The count is taken here a stage ahead of the position, so a stop is found early.
+  assign moving = pointer_binary != link_pointer;
+  assign stopped = !moving && quiet == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if (moving) begin
+      quiet <= '0;
+    end else if (quiet != 3'd7) begin
+      quiet <= quiet + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,11 +147,14 @@ module ring_monitor
     end else if (!aligned) begin
       armed <= 1'b0;
       fault <= 1'b0;
-    end else if (judging && !armed) begin
-      armed <= 1'b1;
-      reference <= distance;
-    end else if (judging && !steady) begin
-      fault <= 1'b1;
+    end else if (judging) begin
+      if (!armed) begin
+        armed <= fresh;
+        reference <= position;
+      end
+      if ((armed && !steady) || stopped) begin
+        fault <= 1'b1;
+      end
     end
   end
 
