@@ -105,8 +105,9 @@ the first edge after it sees the request, and the transfer happens at the second
 transfer.
 
 Each reset must be held low for at least four cycles of its clock, because the control settings are cleared through a
-synchronizer of their own. While the control domain is in reset all ready and valid outputs are low. A transaction presented in the first cycle after
-``rst_ctrl_n`` is released is taken as soon as the reset synchronizer releases the domain, two ``clk_ctrl`` edges later.
+synchronizer of their own. While the control domain is in reset all ready and valid outputs are low. With a transaction
+presented in the first cycle after ``rst_ctrl_n`` rises, the ready outputs rise at the third ``clk_ctrl`` edge after the
+pin rises, and the transfer happens at the fourth.
 
 An access to an address in the map gets OKAY. Any other address gets SLVERR, a read of it returns zero, and a write to it
 changes nothing. A write to a read-only register gets OKAY and changes nothing. Byte strobes select the bytes written in
@@ -167,8 +168,8 @@ The default ``WINDOWS`` value gives ``STRIP_WINDOW`` 2, ``TIME_WINDOW`` 4, ``AGR
 ``GHOST_TIME`` 2. The default delays are 0 for hypothesis 0, 4, 8, 12 and 16 ticks for hypothesis 1, and 10, 20, 30 and 40
 ticks for hypothesis 2.
 
-The ``STATUS``, error and ``READY`` registers show the core domain's state, read directly because ``clk_ctrl`` and
-``clk_core`` are related. A sticky error flag is set while its cause is present and stays set until a 1 is written to its bit.
-The alignment, ring and bad-word causes are the partitions' ``stat_`` levels. A core reset clears them all, and a control
-reset leaves them, since they are kept in the core domain. A write to ``DROPPED`` clears it whatever its strobes. ``STATUS[1]`` is
-low while frames are sent not ready, and ``STATUS[3]`` is the frame's station fault bit.
+The ``STATUS``, error, ``READY`` and ``DROPPED`` registers show the core domain's state, read directly because ``clk_ctrl``
+and ``clk_core`` are related. A sticky error flag is set while its cause is present and stays set until a 1 is written to
+its bit. The alignment, ring and bad-word causes are the partitions' ``stat_`` levels. A core reset clears them all, and a
+control reset leaves them, since they are kept in the core domain. A write to ``DROPPED`` clears it whatever its strobes.
+``STATUS[1]`` is low while frames are sent not ready, and ``STATUS[3]`` is the frame's station fault bit.

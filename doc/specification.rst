@@ -69,7 +69,8 @@ reset              effect
 ``rst_core_n``     The whole trigger pipeline stops. ``frame_start`` and ``frame_data`` are held low. The core
                    copies of the settings return to their defaults and load the committed settings at the first
                    crossing boundary after the release. The core is unaligned until the next ``bc0``, and frames are
-                   sent not ready until the frame latency has passed after that. The register file keeps its
+                   sent not ready until the frame latency has passed after that. The ring monitors' faults are
+                   cleared, and each monitor judges again from the next alignment. The register file keeps its
                    settings and keeps answering, and its status registers read their reset values.
 ``rst_ctrl_n``     The AXI4-Lite port is idle and accepts nothing. Every setting returns to its default, and the core
                    loads the defaults at the next crossing boundary while the trigger keeps running.
@@ -77,6 +78,8 @@ reset              effect
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite ready signals are low while the control
 domain is in reset, link words are ignored while the link domain is in reset, and ``bc0`` is ignored while the core is in reset.
+A reset ends when its synchronizer releases the domain, two edges of its clock after the pin rises, so ``bc0`` is taken from
+the third ``clk_core`` edge after ``rst_core_n`` rises and ignored before it.
 In the first cycle after a reset ends, each port works normally: an AXI transaction can be accepted, a link word with its
 marker aligns the station, and ``bc0`` aligns the core.
 
@@ -107,19 +110,21 @@ bits        field
 
 A word fails its check when a hit field at or above the number of hits is not zero. A word is stored as received when
 ``link_valid`` is high and the check passes, and as zero otherwise. A failed valid word sets the station's bad-word flag, which
-stays set until the station's next marker that finds the count at 3563. The check runs on the ungated side, so it also runs
-while the station is masked, and a failed word that carries the clearing marker leaves the flag set.
+stays set until a later marker of the aligned station finds the count at 3563. The marker that aligns the station does not
+clear it. The check runs on the ungated side, so it also runs while the station is masked, and a failed word that carries
+the clearing marker leaves the flag set.
 
 Each link keeps its own crossing count, 0 to 3563, on the ungated ``clk_link``. A word received with ``link_bc0`` high is
-crossing 0, and the count then advances by one a word and wraps after 3563. The first marker after a link reset aligns the
-station. A marker that finds the count anywhere but at 3563 (that is, the previous word was not crossing 3563) sets the
-station's alignment error and reloads the count, and the next marker that finds it at 3563 clears the error.
+crossing 0, whether ``link_valid`` is high or not, and the count then advances by one a word and wraps after 3563. The first
+marker after a link reset aligns the station. A marker that finds the count anywhere but at 3563 (that is, the previous word
+was not crossing 3563) sets the station's alignment error and reloads the count, and the next marker that finds it at 3563
+clears the error.
 
-The receiver writes every word into its station's ring, one 512 x 32 two-port hit memory, at address (count mod 512). The
-core reads the ring for crossing ``c`` at address (``c`` mod 512) of its own count. Both sides count the crossing within the
-orbit, so it does not matter in which orbit either side aligned. A slot is reused after 512 crossings, or after 492 at the
-orbit's wrap (3563 mod 512 is 491), so the ring latency plus the largest station lag must stay below 492, which the register
-widths guarantee (255 + 15).
+The receiver writes every word into its station's ring, one 512 x 32 two-port hit memory, at address (count mod 512). A word
+is written at the second ``clk_link`` edge after the edge that samples it at the pins. The core reads the ring for crossing
+``c`` at address (``c`` mod 512) of its own count. Both sides count the crossing within the orbit, so it does not matter in
+which orbit either side aligned. A slot is reused after 512 crossings, or after 492 at the orbit's wrap (3563 mod 512 is
+491), so the ring latency plus the largest station lag must stay below 492, which the register widths guarantee (255 + 15).
 
 Station delays and the time shift
 ---------------------------------
@@ -139,7 +144,8 @@ slot       source          shifted time ``t``
 =========  ==============  ==================================
 
 where ``f`` is the hit's fine time. A slot is valid when its hit index is below the word's number of hits and the station is
-enabled (see *Start and stop*). Shifted times lie in -31 to 15 and are relative to the start of crossing ``R``.
+enabled in the core crossing ``cc`` that reads the word (see *Start and stop*). The kept word used with it follows the same
+enable. Shifted times lie in -31 to 15 and are relative to the start of crossing ``R``.
 
 Example: with ``d(3,2)`` = 40, a hit of station 3 in the word of crossing 102 with fine time 8 is read for ``R`` = 100 and
 becomes 32 + 8 - 40 = 0, that is, at the start of crossing 100.
