@@ -4,13 +4,13 @@ Saola-OOT integration notes
 ``oot_trigger`` is delivered as a hard block of 2,790 by 3,906 um with its four ``oot_subsector`` partitions and its
 SRAMs inside. The ports and registers are specified in *Saola-OOT interface*, and the timing budgets in *Saola-OOT
 constraints*. Run numbers are those of the run table in ``runs/README.rst``. The layout that passed sign-off at both
-levels is run 67, a clean build of commit 8959901, and its hand-off views are committed in ``views/``.
+levels is run 71, a clean build of commit 3e8996b, and its hand-off views are committed in ``views/``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels to GDS if needed, writes the timing views and hand-off constraints and collects
-the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 67 are committed in ``views/``, and
+the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 71 are committed in ``views/``, and
 sign-off fails if the built ones differ from them. The GDS, netlists and SPEF are too large to commit and are rebuilt
 by ``make handoff``.
 
@@ -69,19 +69,22 @@ that of ``clk_core``, so edges aligned at the pins stay aligned at the registers
 of 0.5 ns, and every signal that leaves its domain passes a synchronizer or a hit memory.
 
 The timing models count the block's clock insertion into their arcs, because the source latency is set to zero when
-they are written. The views stage writes the mean insertion to the registers of each clock in
-``build/oot_trigger/reports/views_<corner>_summary.rpt``. Run 67 gives these means:
+they are written. The header of each hand-off constraint file names, for each clock, the top register from which the
+port budgets count at that corner (see Port timing), and gives its early and late arrival under the 5% derate. The
+committed files, written from run 71, give these arrivals in ns:
 
-==========  ==========  ==========  ==========
-clock       slow        typical     fast
-==========  ==========  ==========  ==========
-clk_core    4.092 ns    2.551 ns    1.723 ns
-clk_ctrl    3.900 ns    2.447 ns    1.669 ns
-clk_link    3.653 ns    2.299 ns    1.594 ns
-==========  ==========  ==========  ==========
+==========  ==================  ==================  ==================
+clock       slow                typical             fast
+==========  ==================  ==================  ==================
+clk_core    3.9462 to 4.3616    2.4632 to 2.7225    1.6630 to 1.8380
+clk_ctrl    3.7751 to 4.1724    2.3707 to 2.6202    1.6166 to 1.7868
+clk_link    3.4661 to 3.8309    2.1800 to 2.4095    1.5096 to 1.6685
+==========  ==================  ==================  ==================
 
-Balance the chip's clock tree to the block with them. The ``clk_link`` figure is that of the top's two link reset
-registers, and the partitions' link registers are clocked earlier (see Port timing).
+The middle of each range is the arrival without the derate (4.154 ns for ``clk_core`` at slow on run 71). Balance the
+chip's clock tree to the block with the figures of the hand-off constraints that you integrate. The ``clk_link``
+reference is one of the top's two link reset registers, and the partitions' link registers are clocked earlier (see
+Port timing).
 
 Resets
 ------
@@ -135,9 +138,9 @@ ports                                           clock         functional        
 The top's tree balances its own registers to each partition's latest register, so the partitions' registers are
 clocked earlier than the top's on average, and a flat reading of the budgets over every register moves the reference
 earlier. The block meets setup and hold against the top's registers, as sign-off and the hand-off constraints count
-them, in every mode and corner (run 67). Against the mean of all registers it misses hold at slow by 0.019 ns at the
-scan data input of a top register, and meets it at fast by 0.011 ns. If your budgets count from such a mean, give the
-``scan_in`` inputs that much more hold at the pins.
+them, in every mode and corner (run 71). Against the mean of all registers it meets hold at slow and misses it at fast
+by 0.007 ns, at the scan data input of the top register ``u_link_reset.u_release.first_stage`` (run 71). If your
+budgets count from such a mean, give the ``scan_in`` inputs that much more hold at the pins.
 
 Frame at the east edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +150,7 @@ its capture register, setup included, must fit in 3.7 ns, counted from the ``clk
 (mean arrival). A frame is launched every three core cycles and held for those three cycles, and ``frame_start`` is high
 in its first cycle. The frame of crossing ``X`` starts at edge ``E + 4 + 3 (X + FRAME_LATENCY)``, where ``E`` is the
 edge at which the aligning ``bc0`` was sampled. Both outputs are low during a core reset. Sign-off timed these outputs
-against the budget at every corner and passed (run 67).
+against the budget at every corner and passed (run 71).
 
 Power
 -----
@@ -158,11 +161,11 @@ nothing on TopMetal2, so you connect the straps from a TopMetal2 grid of the chi
 
 The static IR-drop limit of 3% per rail is shared between the two levels of the block, 1.5% each, because their drops
 add. Sign-off measures a level with ideal supplies on its TopMetal1 pin shapes, as run 28 notes for the partition, which
-has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 67, the top with each partition at
-its own run's power, which makes the top's figure an estimate. The whole 3% is thus
-spent inside the block. The chip must deliver the nominal supply at the TopMetal1 pins, and any drop in its own grid
-above them comes on top of the block's and is the chip's to budget. The block draws 246.9 mW with its partitions in
-sign-off's power check (run 67), an estimate on the same terms.
+has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 71, the top with each partition at
+its own run's power, which makes the top's figure an estimate. The whole 3% is thus spent inside the block. The chip
+must deliver the nominal supply at the TopMetal1 pins, and any drop in its own grid above them comes on top of the
+block's and is the chip's to budget. The block draws 246.0 mW with its partitions in sign-off's power check (run 71),
+an estimate on the same terms.
 
 Keep-out and floorplan
 ----------------------
@@ -182,9 +185,7 @@ area and metal area inside the block, but no diffusion, because a driver or port
 a higher metal only. Your checker will then protect your long wires on the block's pins, as the top's did on the
 partitions' pins (runs 66 and 67). Put such diodes near the pin, joined by the chip's low metal.
 
-On run 67 the project's check of the whole GDS passes on the partition and finds 3 gates at the top over the ratio of
-200, up to 239.1 at Metal3, on two partition settings inputs and one partition status output near the partitions'
-east edge. These are open faults of the block (``signoff/pending``).
+On run 71 the project's check of the whole GDS passes at both levels, with no marker.
 
 OpenROAD's checker leaves out ``ANTENNAPARTIALMETALAREA``, and the kit's own deck counts a diode that only a higher
 metal joins, so neither judges a net across the block's edge reliably. ``tests/antenna/run.sh GDS TOP_CELL`` derives at
