@@ -160,12 +160,14 @@ because flat timing reads the port budgets against a clock arrival 0.7 ns earlie
 ECO and finish stages.
 
 The correlation with this block's extraction is recorded in ``runs/rc_correlation.rst``. ``flow/scripts/fit_rc.tcl``
-fits per-layer RC to the routed partition and writes ``flow/setup/rc_oot_subsector.tcl``, and
-``flow/scripts/correlate.tcl`` compares the stages' estimates with the extraction. With the fitted values the derived
-margins were 0.5 ns at placement, 0.5 ns after the clock tree and 0.3 ns at global route. A build with the fitted RC and
-those margins in the stages grew cell area by 5.4% and overflowed global routing (run 20), so the stages keep the
-platform's RC and the smaller margins, which with the repair on the extracted wires met setup after routing on run 24
-(extracted -1.187 ns, then -0.119 ns, then +0.092 ns).
+fits per-layer RC to a routed level and writes ``flow/setup/rc_<level>.tcl``, and ``flow/scripts/correlate.tcl``
+compares the stages' estimates with the extraction. Each level's settings name its own fit in ``rc_file``
+(``rc_oot_subsector.tcl`` and ``rc_oot_trigger.tcl``), and every stage of that level from placement on estimates its
+wires with it. The margins derived with the fit were 0.5 ns at placement, 0.5 ns after the clock tree and 0.3 ns at
+global route, but a build with them grew cell area by 5.4% and overflowed global routing (run 20). The stages keep the
+smaller margins, and each level keeps less global-route capacity back than the platform (``grt_layer_adjustments``),
+which removed the overflow that the fitted RC brought (runs 57 and 65). On run 71 no endpoint that met the clock tree's
+or the global route's margin failed after extraction, at either level.
 
 Antennas
 --------
