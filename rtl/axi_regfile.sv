@@ -5,7 +5,7 @@ module axi_regfile
 (
   input  logic        clk_ctrl,
   input  logic        ctrl_rst_n,
-  input  logic        settings_rst_n,
+  input  logic        sync_rst_n,
   input  logic        clk_core,
   input  logic        core_rst_n,
 
@@ -134,18 +134,12 @@ module axi_regfile
   always_ff @(posedge clk_ctrl or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       state <= IDLE;
-      write_word <= '0;
-      write_data <= '0;
-      write_strobe <= '0;
       read_word <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (axi_awvalid && axi_wvalid) begin
             state <= WRITE_ACCEPT;
-            write_word <= axi_awaddr[11:2];
-            write_data <= axi_wdata;
-            write_strobe <= axi_wstrb;
           end else if (axi_arvalid) begin
             state <= READ_ACCEPT;
             read_word <= axi_araddr[11:2];
@@ -174,6 +168,21 @@ module axi_regfile
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Hold the write for the update and the status clear. These registers reach clk_core, so they are
+  // cleared synchronously and load at the handshake, which a control reset never enters off the clock
+  // edge. The handshake takes priority because the synchronous clear is released two edges after the port.
+  always_ff @(posedge clk_ctrl) begin
+    if (state == WRITE_ACCEPT) begin
+      write_word <= axi_awaddr[11:2];
+      write_data <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end else if (!sync_rst_n) begin
+      write_word <= '0;
+      write_data <= '0;
+      write_strobe <= '0;
     end
   end
 
@@ -218,7 +227,7 @@ module axi_regfile
   // Staged and committed settings. They are cleared synchronously so that a control reset reaches
   // the core copies as a timed transfer.
   always_ff @(posedge clk_ctrl) begin
-    if (!settings_rst_n) begin
+    if (!sync_rst_n) begin
       staged <= SETTING_DEFAULT;
       committed <= SETTING_DEFAULT;
     end else if (update) begin
@@ -257,9 +266,9 @@ module axi_regfile
   assign inv_beta = {core_copy[3][21:16], core_copy[3][13:8], core_copy[3][5:0]};
   assign delay = {core_copy[6], core_copy[5], core_copy[4]};
 
-  // Send clears to the core for one control cycle
-  always_ff @(posedge clk_ctrl or negedge ctrl_rst_n) begin
-    if (!ctrl_rst_n) begin
+  // Send clears to the core for one control cycle, cleared synchronously as the settings are
+  always_ff @(posedge clk_ctrl) begin
+    if (!sync_rst_n) begin
       clear_request <= 1'b0;
     end else begin
       clear_request <= update && (write_word >= WORD_CORE_ERROR) && (write_word <= WORD_DROPPED);

@@ -55,8 +55,8 @@ module oot_trigger
   logic ctrl_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic link_rst_n;
-  logic settings_release;
-  logic settings_rst_n;
+  logic ctrl_sync_release;
+  logic ctrl_sync_rst_n;
 
   logic                      bc0_registered;
   logic [1:0]                phase;
@@ -148,19 +148,19 @@ module oot_trigger
     .rst_sync_n (link_rst_n)
   );
 
-  // Clear the settings synchronously on both edges of the control reset. The synchronizer has no
-  // reset of its own, because an asynchronous one would clear the settings off the clock edge.
-  // It samples the synchronized control reset, so a short pulse on the pin still clears them.
+  // Clear the settings and the status clear path synchronously on both edges of the control reset.
+  // The synchronizer has no reset of its own, because an asynchronous one would clear them off the
+  // clock edge. It samples the synchronized control reset, so a short pulse on the pin still clears them.
   sync_2ff #(
     .WIDTH (1)
-  ) u_settings_reset (
+  ) u_ctrl_sync_reset (
     .clk      (clk_ctrl),
     .rst_n    (1'b1),
     .data_in  (ctrl_rst_n),
-    .data_out (settings_release)
+    .data_out (ctrl_sync_release)
   );
 
-  assign settings_rst_n = scan_mode ? rst_ctrl_n : settings_release;
+  assign ctrl_sync_rst_n = scan_mode ? rst_ctrl_n : ctrl_sync_release;
 
   // Core counters and the marker to the partitions
   crossing_timer u_crossing_timer (
@@ -180,7 +180,7 @@ module oot_trigger
   axi_regfile u_axi_regfile (
     .clk_ctrl                (clk_ctrl),
     .ctrl_rst_n              (ctrl_rst_n),
-    .settings_rst_n          (settings_rst_n),
+    .sync_rst_n              (ctrl_sync_rst_n),
     .clk_core                (clk_core),
     .core_rst_n              (core_rst_n),
     .axi_awaddr              (axi_awaddr),
