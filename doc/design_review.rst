@@ -112,8 +112,9 @@ says so.
        between the two clocks.
      - The functional constraints of both levels; sign-off timing of both routed levels (runs 43 and 44)
    * - S5
-     - An asynchronous control reset changes the settings while ``clk_core`` samples them.
+     - An asynchronous control reset changes the settings, or a status clear in flight, while ``clk_core`` samples them.
      - serious
-     - The settings are cleared synchronously by a control reset synchronized on both edges, so the change is a timed
-       transfer.
-     - ``ctrl_reset``; sign-off crossings check of both levels (runs 43 and 44)
+     - The settings and the registers that carry a status clear are cleared synchronously by a control reset synchronized
+       on both edges, so the change is a timed transfer.
+     - ``ctrl_reset`` (a reset in mid-traffic, and resets 1.3 ns before the ``clk_core`` edge at which a clear of
+       ``DROPPED`` and of ``CORE_ERROR`` acts); sign-off crossings check of both levels (runs 43 and 44)

@@ -132,6 +132,9 @@ buffer read and buffer write of one slot      never on one edge; the read of slo
 a ring read near the ring write               the system keeps the ring latency large enough (specification,
                                               *Latency bounds*); a station that stops writing is disabled by its monitor
 a transfer in the first cycle after a reset   taken normally, as for any other cycle
+a control reset during a write                the write is done once ``axi_bvalid`` has risen, even if the response is
+                                              never taken. A reset asserted before that edge cancels it. A status clear
+                                              acts on all its bits or on none.
 ============================================  ===========================================================================
 
 Register map

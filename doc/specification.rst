@@ -54,9 +54,10 @@ asynchronously and released through a two-flop reset synchronizer in the top, an
 of that domain, partitions included. A partition therefore leaves reset on the same cycle as the top. In scan mode
 (``scan_mode`` = 1) each synchronizer is bypassed, so the reset port drives the domain directly.
 
-The control settings are an exception. Their registers are cleared synchronously, by a copy of ``rst_ctrl_n`` that is
-synchronized on both edges, so a control reset changes the settings on a ``clk_ctrl`` edge and their transfer into
-``clk_core`` stays a timed path.
+The control settings and the registers that carry a status clear into the core (the write's address, data and strobes,
+and the clear request) are an exception. They are cleared synchronously, by a copy of ``rst_ctrl_n`` that is synchronized
+on both edges, so a control reset changes them on a ``clk_ctrl`` edge and their transfer into ``clk_core`` stays a timed
+path.
 
 What a reset of one domain alone does:
 

@@ -354,6 +354,9 @@ def parse_axi_line(fields):
         if kind == "A":
             item["gap"] = int(fields[6])
         return item
+    if kind == "I":
+        return {"kind": "I", "edge": edge, "address": int(fields[2], 16), "data": int(fields[3], 16),
+                "strobe": int(fields[4], 16), "offset": int(fields[5])}
     if kind == "R":
         return {"kind": "R", "edge": edge, "address": int(fields[2], 16)}
     if kind == "D":
@@ -392,10 +395,7 @@ class Model:
             if item["kind"] == "T":
                 time = edge + item["offset"] / CORE_PERIOD_PS
                 if item["level"] == 0:
-                    staged = {address: entry[2] for address, entry in REGISTERS.items() if entry[1] == "rw"}
-                    committed = default_settings_values()
-                    self.commits.append((time + shift, dict(committed)))
-                    self.ctrl_resets.append(time)
+                    staged, committed = self.ctrl_reset(time, shift)
                 else:
                     release_edge = 2 * (int(time) // 2) + 6
                 ctrl_level = item["level"]
@@ -411,12 +411,16 @@ class Model:
                 take = release_edge
             item["take"] = take
             ready_edge = take + 8 + 2 * item.get("gap", 0)
-            if item["kind"] in ("W", "A", "D"):
+            if item["kind"] in ("W", "A", "D", "I"):
                 response = self.write(item, staged, take)
                 if response is not None:
                     committed = response
                     self.commits.append((take + shift, dict(committed)))
                 item["bresp"] = OKAY if (item["address"] & 0xFFC) in REGISTERS else SLVERR
+            if item["kind"] == "I":
+                # The write is done once axi_bvalid rises, four edges after the take, and the reset follows it.
+                staged, committed = self.ctrl_reset(take + 4 + item["offset"] / CORE_PERIOD_PS, shift)
+                ctrl_level = 0
             if item["kind"] in ("R", "D"):
                 address = item["address"] if item["kind"] == "R" else item["read_address"]
                 item["read_at"] = take if item["kind"] == "R" else take + 6
@@ -424,6 +428,12 @@ class Model:
                 item["staged_value"] = self.staged_read(address & 0xFFC, staged)
         self.commits.sort(key=lambda entry: entry[0])
         self.commit_times = [entry[0] for entry in self.commits]
+
+    def ctrl_reset(self, time, shift):
+        self.commits.append((time + shift, default_settings_values()))
+        self.ctrl_resets.append(time)
+        staged = {address: entry[2] for address, entry in REGISTERS.items() if entry[1] == "rw"}
+        return staged, default_settings_values()
 
     def write(self, item, staged, take):
         address = item["address"] & 0xFFC
@@ -1181,6 +1191,9 @@ def write_axi(path, axi, header):
             elif kind == "A":
                 handle.write("A %d %03x %08x %x %d %d\n" % (item["edge"], item["address"], item["data"],
                                                             item["strobe"], item["bresp"], item["gap"]))
+            elif kind == "I":
+                handle.write("I %d %03x %08x %x %d\n" % (item["edge"], item["address"], item["data"], item["strobe"],
+                                                         item["offset"]))
             elif kind == "R":
                 handle.write("R %d %03x %08x %08x %d\n" % (item["edge"], item["address"], item["rdata"], item["rmask"],
                                                            item["rresp"]))

@@ -315,13 +315,18 @@ module oot_trigger_tb;
     end
   end
 
+  // The reset held from time zero acts at the first edge, so power-up is judged as any other assertion.
+  int ctrl_release_edge = -100;
+  int ctrl_assert_edge = 0;
+  bit axi_done = 1'b0;
+
   // AXI4-Lite master
   task automatic ctrl_edge;
     @(posedge clk_ctrl);
   endtask
 
-  task automatic axi_write(input int present_edge, input logic [11:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, input int expect_resp, input int gap, input int bound);
+  task automatic axi_write_take(input int present_edge, input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, input int gap, input int bound);
     int waited;
     axi_awaddr = address;
     axi_awvalid = 1'b1;
@@ -349,6 +354,12 @@ module oot_trigger_tb;
     #1;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_write(input int present_edge, input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, input int expect_resp, input int gap, input int bound);
+    int waited;
+    axi_write_take(present_edge, address, data, strobe, gap, bound);
     waited = 0;
     forever begin
       ctrl_edge();
@@ -369,6 +380,30 @@ module oot_trigger_tb;
     #1;
     axi_bready = 1'b0;
     axi_checked++;
+  endtask
+
+  // A write is done once axi_bvalid rises. The control reset then asserts at the given offset from that
+  // edge, before the response is taken, and the case reads the outcome after the release.
+  task automatic axi_write_reset(input int present_edge, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [3:0] strobe, input int offset_ps, input int bound);
+    int waited;
+    axi_write_take(present_edge, address, data, strobe, 0, bound);
+    waited = 0;
+    forever begin
+      ctrl_edge();
+      #1;
+      waited++;
+      if (axi_bvalid) break;
+      if (waited > 3) begin
+        fail($sformatf("write to %03h: no response", address));
+        break;
+      end
+    end
+    #($itor(offset_ps) / 1000.0 - 1.0);
+    rst_ctrl_n = 1'b0;
+    ctrl_assert_edge = core_edge;
+    $display("bench: rst_ctrl_n 0 at core edge %0d, %0d ps after axi_bvalid rose for the write to %03h", core_edge,
+             offset_ps, address);
   endtask
 
   task automatic axi_read_wait(input int present_edge, input logic [11:0] address, input logic [31:0] expect_data,
@@ -411,11 +446,6 @@ module oot_trigger_tb;
     axi_checked++;
   endtask
 
-  // The reset held from time zero acts at the first edge, so power-up is judged as any other assertion.
-  int ctrl_release_edge = -100;
-  int ctrl_assert_edge = 0;
-  bit axi_done = 1'b0;
-
   initial begin
     string line;
     int handle;
@@ -454,6 +484,10 @@ module oot_trigger_tb;
         count = $sscanf(line, "W %d %h %h %h %d", edge_number, address, data, strobe, response);
         #1;
         axi_write(edge_number, address, data, strobe, response, 0, bound);
+      end else if (kind == "I") begin
+        count = $sscanf(line, "I %d %h %h %h %d", edge_number, address, data, strobe, offset);
+        #1;
+        axi_write_reset(edge_number, address, data, strobe, offset, bound);
       end else if (kind == "A") begin
         count = $sscanf(line, "A %d %h %h %h %d %d", edge_number, address, data, strobe, response, gap);
         #1;

@@ -122,6 +122,14 @@ class Source:
                          "gap": gap})
         return edge
 
+    def write_reset(self, name, value, edge=0, strobe=0xF, offset_ps=7000):
+        # Assert the control reset offset_ps after axi_bvalid rises, with the response not taken.
+        address = m.ADDRESS[name] if isinstance(name, str) else name
+        edge = self.slot(edge)
+        self.axi.append({"kind": "I", "edge": edge, "address": address, "data": value, "strobe": strobe,
+                         "offset": offset_ps})
+        return edge
+
     def read(self, name, edge=0):
         address = m.ADDRESS[name] if isinstance(name, str) else name
         edge = self.slot(edge)
@@ -847,6 +855,20 @@ def ctrl_reset_run():
     src.read("SCRATCH", release)
     src.read("INV_BETA")
     src.read("STATUS", src.edge(310))
+
+    # Clear DROPPED and the drop flag with a control reset asserted 1.3 ns before the clk_core edge at
+    # which each clear acts. Both writes have raised axi_bvalid, so both clears are complete.
+    for a in (400, 460):
+        for partition in range(4):
+            src.hyp_muon(a, partition, 10 + 12 * partition, 5, partition % 3)
+    src.read("DROPPED", src.edge(420))
+    src.read("CORE_ERROR")
+    for a, name, value, strobe in ((430, "DROPPED", 0, 0xF), (480, "CORE_ERROR", 0xFFFFFFFE, 0x1)):
+        edge = src.write_reset(name, value, src.edge(a), strobe)
+        release = edge + 30
+        src.ctrl_reset(release, 1, 1000)
+        src.read(name, release)
+        src.read("DROPPED" if name == "CORE_ERROR" else "CORE_ERROR")
     src.end_edge = src.edge(720)
     return src
 
