@@ -104,11 +104,12 @@ ci-early-$(TOP): abstract-$(PARTITION) synth-$(TOP)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/signoff/ci-early-$(TOP)
 
 # Rebuild every level to GDS, then run the sign-off command and the project's own checks on it. The parts are
-# independent once the layouts exist: 'make -j4 signoff' runs them side by side. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from this build.
+# independent once the layouts exist: 'make -j4 signoff' runs them side by side. The floorplan checks and their bad
+# cases read each level's placed database of this build, since the sign-off command checks no keep-out, pin side
+# or partition stack. SIGNOFF_ARGS=--record renews runs/signoff.csv from this build.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS = $(foreach level,$(LEVELS),signoff-$(level) check-scan-$(level) check-antenna-$(level) \
-  check-correlation-$(level)) check-xcheck check-flat
+  check-correlation-$(level) check-floorplan-$(level) test-floorplan-$(level)) check-xcheck check-flat
 .PHONY: signoff check-xcheck check-flat $(SIGNOFF_PARTS) $(foreach level,$(LEVELS),check-correlation-$(level))
 signoff: $(SIGNOFF_PARTS)
 	@echo "signoff: sign-off and the own checks passed at both levels"

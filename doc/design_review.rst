@@ -63,8 +63,10 @@ says so.
      - With W = 2,520 um the gap between the partitions and the keep-out is 20 um, 82 tracks for about 200 signals.
      - serious
      - A gap of at least 80 um, so ``30 + partition width + 80 <= 2W/3``.
-     - Floorplan check in CI measures the gap; the top's global route ends without overflow (run 31) and its detailed
-       route without a DRC marker (runs 32 and 42)
+     - The top's floorplan check measures the gap from the partitions' east edges to the keep-out on the placed top of
+       the build that ``make signoff`` signs off, and fails on its bad case, in which the south partition is moved 10 um
+       east. CI runs only the partition's floorplan check, which does not measure the gap. The top's global route ends
+       without overflow (run 31) and its detailed route without a DRC marker (runs 32 and 42).
    * - R8
      - A control reset or an AXI write changes the core copies in the middle of a crossing.
      - minor

@@ -93,7 +93,7 @@ project's sign-off and which the project needs but does not contain.
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of both levels, the partition first |
 | `make final` | clock tree, routing, fill, GDS and the partition's views, then the top on them |
 | `make handoff` | both levels to GDS, both levels' LEF and Liberty at each corner, the hand-off constraints, and the hand-off views in `build/handoff` (`doc/integration.rst`, `views/`) |
-| `make -k -j4 signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing, antennas of the whole GDS, RC correlation and the endpoint rule), side by side; `-k` runs every check even after one fails |
+| `make -k -j4 signoff` | everything to GDS, then `signoff run` at both levels and the own checks (four-state power-up, scan through both final netlists, flat timing, antennas of the whole GDS, RC correlation and the endpoint rule, and both levels' floorplan checks on their placed databases with the bad cases that must fail them), side by side; `-k` runs every check even after one fails |
 | `make check-generic` | the check that the stage scripts name nothing of this block, whose names live in its own settings (`doc/next_block.rst`) |
 | `make check-antenna` | the antenna check of the top's GDS with the partitions in it (about 15 minutes) |
 | `make help` | every target |
