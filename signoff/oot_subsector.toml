@@ -60,8 +60,8 @@ reason = "the chains are stitched into the scan ports at placement, after synthe
 # Clock-domain crossings of the partition
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_station[*].u_link_receiver.align_error", "g_station[*].u_link_receiver.aligned", "g_station[*].u_link_receiver.bad_word", "g_station[*].u_link_receiver.pointer_gray", "g_station[*].u_link_receiver.pointer"]
-reason = "link status levels and the Gray-coded word count enter clk_core through two-flop synchronizers; synthesis merges the Gray count's top bit with the binary count's"
+from = ["g_station[*].u_link_receiver.align_error", "g_station[*].u_link_receiver.aligned", "g_station[*].u_link_receiver.bad_word", "g_station[*].u_link_receiver.pointer_gray", "g_station[*].u_link_receiver.pointer[8]"]
+reason = "link status levels and the Gray-coded word count enter clk_core through two-flop synchronizers; the Gray count's top bit equals the binary count's, so synthesis keeps one register for both, named pointer[8], which feeds first_stage[8]; no other binary count bit may reach a synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
