@@ -354,6 +354,12 @@ module oot_trigger_tb;
     #1;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
+
+    // Change the write channels with valid low, as a master may, so that a slave that reads them after the
+    // handshake fails
+    axi_awaddr = ~address;
+    axi_wdata = ~data;
+    axi_wstrb = ~strobe;
   endtask
 
   task automatic axi_write(input int present_edge, input logic [11:0] address, input logic [31:0] data,
