@@ -63,8 +63,10 @@ says so.
      - With W = 2,520 um the gap between the partitions and the keep-out is 20 um, 82 tracks for about 200 signals.
      - serious
      - A gap of at least 80 um, so ``30 + partition width + 80 <= 2W/3``.
-     - Floorplan check in CI measures the gap; the top's global route ends without overflow (run 31) and its detailed
-       route without a DRC marker (runs 32 and 42)
+     - The top's floorplan check measures the gap from the partitions' east edges to the keep-out on the placed top of
+       the build that ``make signoff`` signs off, and fails on its bad case, in which the south partition is moved 10 um
+       east. CI runs only the partition's floorplan check, which does not measure the gap. The top's global route ends
+       without overflow (run 31) and its detailed route without a DRC marker (runs 32 and 42).
    * - R8
      - A control reset or an AXI write changes the core copies in the middle of a crossing.
      - minor
@@ -112,8 +114,9 @@ says so.
        between the two clocks.
      - The functional constraints of both levels; sign-off timing of both routed levels (runs 43 and 44)
    * - S5
-     - An asynchronous control reset changes the settings while ``clk_core`` samples them.
+     - An asynchronous control reset changes the settings, or a status clear in flight, while ``clk_core`` samples them.
      - serious
-     - The settings are cleared synchronously by a control reset synchronized on both edges, so the change is a timed
-       transfer.
-     - ``ctrl_reset``; sign-off crossings check of both levels (runs 43 and 44)
+     - The settings and the registers that carry a status clear are cleared synchronously by a control reset synchronized
+       on both edges, so the change is a timed transfer.
+     - ``ctrl_reset`` (a reset in mid-traffic, and resets 1.3 ns before the ``clk_core`` edge at which a clear of
+       ``DROPPED`` and of ``CORE_ERROR`` acts); sign-off crossings check of both levels (runs 43 and 44)
