@@ -22,9 +22,6 @@ module ring_monitor
   output logic                          fault
 );
 
-  localparam int POSITION_WIDTH = RING_ADDRESS_WIDTH + 2;
-  localparam int POSITION_RANGE = PHASES << RING_ADDRESS_WIDTH;
-
   logic                          aligned;
   logic [2:0]                    aligned_delay;
   logic [RING_ADDRESS_WIDTH-1:0] pointer_gray;
@@ -32,12 +29,13 @@ module ring_monitor
   logic [RING_ADDRESS_WIDTH-1:0] link_pointer;
   logic [RING_ADDRESS_WIDTH-1:0] link_previous;
   logic [RING_ADDRESS_WIDTH-1:0] distance;
-  logic [POSITION_WIDTH-1:0]     distance_cycles;
-  logic [POSITION_WIDTH-1:0]     position_next;
-  logic [POSITION_WIDTH-1:0]     position;
-  logic [POSITION_WIDTH-1:0]     reference;
-  logic [POSITION_WIDTH:0]       difference;
-  logic [POSITION_WIDTH-1:0]     drift;
+  logic [RING_ADDRESS_WIDTH-1:0] word_distance;
+  logic [1:0]                    word_phase;
+  logic [RING_ADDRESS_WIDTH-1:0] reference_distance;
+  logic [1:0]                    reference_phase;
+  logic [RING_ADDRESS_WIDTH-1:0] word_drift;
+  logic                          word_near;
+  logic signed [5:0]             drift;
   logic                          fresh;
   logic                          moving;
   logic [2:0]                    quiet;
@@ -75,29 +73,24 @@ module ring_monitor
     end
   end
 
-  // Place each link word in core cycles
-  // The position is three times the word distance less the core phase, modulo three ring lengths, so it falls by one
-  // every core cycle and rises by three at every new word. A steady link gives the same position on every new word,
-  // whatever its phase, and a drift moves it one cycle at a time.
+  // Measure the write-to-read distance
   assign distance = link_pointer - core_pointer;
-  assign distance_cycles = {distance, 1'b0} + POSITION_WIDTH'(distance);
-  assign position_next = (distance_cycles >= POSITION_WIDTH'(core_phase))
-                         ? distance_cycles - POSITION_WIDTH'(core_phase)
-                         : distance_cycles + POSITION_WIDTH'(POSITION_RANGE) - POSITION_WIDTH'(core_phase);
 
-  // Register the count and its position
+  // Register the count, its distance and the core phase of the sample
   // The count takes two more stages than the status bits, so a link reset, which clears the
   // Gray count in one step, is seen as lost alignment before the disturbed count reaches the check.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_pointer <= '0;
       link_previous <= '0;
-      position <= '0;
+      word_distance <= '0;
+      word_phase <= '0;
       fresh <= 1'b0;
     end else begin
       link_pointer <= pointer_binary;
       link_previous <= link_pointer;
-      position <= position_next;
+      word_distance <= distance;
+      word_phase <= core_phase;
       fresh <= link_pointer == link_previous + 1'b1;
     end
   end
@@ -113,15 +106,18 @@ module ring_monitor
     end
   end
 
-  // Judge the position against the one of the first new word
-  // A new word lands at most four cycles early or late (less than one crossing of drift, one cycle of
-  // synchronizer and one of rounding), and a link edge missed once lets the position fall six below the reference
-  // before the late word arrives. Seven below is a link that stopped or moved by more than one crossing.
-  assign difference = {1'b0, position} - {1'b0, reference};
-  assign drift = difference[POSITION_WIDTH] ? difference[POSITION_WIDTH-1:0] + POSITION_WIDTH'(POSITION_RANGE)
-                                            : difference[POSITION_WIDTH-1:0];
+  // Judge the link word's position in core cycles against that of the first new word
+  // The position is three times the word distance less the core phase. It falls by one every core cycle and rises
+  // by three at every new word, so a steady link gives the same position on every new word whatever its phase, and
+  // a drift moves it one cycle at a time. A new word lands at most four cycles early or late (less than one crossing
+  // of drift, one cycle of synchronizer and one of rounding), and a link edge missed once lets the position fall six
+  // below the reference before the late word arrives. Seven below is a link that stopped or moved by more than one
+  // crossing. Only word drifts of -2 to 2 can stay within that window, so the sum is taken on a few bits.
+  assign word_drift = word_distance - reference_distance;
+  assign word_near = word_drift <= RING_ADDRESS_WIDTH'(2) || word_drift >= RING_ADDRESS_WIDTH'(-2);
+  assign drift = 6'(signed'(word_drift[2:0])) * 6'sd3 - 6'(signed'({1'b0, word_phase})) + 6'(signed'({1'b0, reference_phase}));
   assign judging = aligned && aligned_delay[2] && core_aligned;
-  assign steady = drift <= POSITION_WIDTH'(4) || drift >= POSITION_WIDTH'(POSITION_RANGE - 6);
+  assign steady = word_near && drift >= -6'sd6 && drift <= 6'sd4;
 
   // Count the cycles since the count last moved
   // A new word comes every three cycles, or two to four with the synchronizer, and one missed link edge leaves a
@@ -142,7 +138,8 @@ module ring_monitor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      reference <= '0;
+      reference_distance <= '0;
+      reference_phase <= '0;
       fault <= 1'b0;
     end else if (!aligned) begin
       armed <= 1'b0;
@@ -150,7 +147,8 @@ module ring_monitor
     end else if (judging) begin
       if (!armed) begin
         armed <= fresh;
-        reference <= position;
+        reference_distance <= word_distance;
+        reference_phase <= word_phase;
       end
       if ((armed && !steady) || stopped) begin
         fault <= 1'b1;
