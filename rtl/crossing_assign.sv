@@ -6,9 +6,12 @@ module crossing_assign
   input  logic                                                          clk,
   input  logic                                                          rst_n,
   input  logic [1:0]                                                    phase,
+  input  logic                                                          crossing_end,
   input  logic [CROSSING_WIDTH-1:0]                                     crossing,
   input  logic [RING_LATENCY_WIDTH-1:0]                                 ring_latency,
   input  logic [BUFFER_ADDRESS_WIDTH-1:0]                               read_address,
+  input  logic [PARTITIONS*STATIONS-1:0]                                mask,
+  input  logic [PARTITIONS*STATIONS-1:0]                                station_ready,
 
   input  logic [PARTITIONS*SLOT_CANDIDATES-1:0]                         ghost_valid,
   input  logic [PARTITIONS*SLOT_CANDIDATES-1:0][STRIP_WIDTH-1:0]        ghost_strip,
@@ -25,11 +28,13 @@ module crossing_assign
   output logic [BUFFER_ADDRESS_WIDTH-1:0]                               buffer_address,
   output logic [SLOT_CANDIDATES*CANDIDATE_WIDTH-1:0]                    buffer_write_data,
   output logic                                                          overflow,
+  output logic                                                          slot_fault,
   output logic [5:0]                                                    dropped_count
 );
 
   localparam int COUNT = PARTITIONS * SLOT_CANDIDATES;
   localparam int SLOT_WIDTH = SLOT_CANDIDATES * CANDIDATE_WIDTH;
+  localparam int FAULT_STAGES = 4;
 
   typedef logic [CANDIDATE_WIDTH-1:0] candidate_t;
 
@@ -74,6 +79,14 @@ module crossing_assign
   logic                                slot_flag;
   logic [BUFFER_DEPTH-1:0]             overflow_flags;
 
+  logic [PARTITIONS*STATIONS-1:0]      mask_previous;
+  logic [FAULT_STAGES-1:0]             processed_fault;
+  logic                                late_fault;
+  logic                                copy_fault;
+  logic                                merge_due;
+  logic                                slot_fault_flag;
+  logic [BUFFER_DEPTH-1:0]             fault_flags;
+
   // Address the slot of the crossing being processed, R = crossing - 4 - ring latency within the orbit
   assign processing_lag = {1'b0, ring_latency} + 9'd4;
 
@@ -85,6 +98,19 @@ module crossing_assign
                     + BUFFER_ADDRESS_WIDTH'(ORBIT_LENGTH % BUFFER_DEPTH);
     end else begin
       processing <= crossing[BUFFER_ADDRESS_WIDTH-1:0] - processing_lag[BUFFER_ADDRESS_WIDTH-1:0];
+    end
+  end
+
+  // Record whether each core crossing ran with an unmasked station not enabled
+  // The partitions apply a mask one crossing after the top loads it, so the mask of the crossing
+  // before is the one that decides. The enables of a crossing reach station_ready in its phase 2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_previous <= '0;
+      processed_fault <= '0;
+    end else if (crossing_end) begin
+      mask_previous <= mask;
+      processed_fault <= {processed_fault[FAULT_STAGES-2:0], |(~mask_previous & ~station_ready)};
     end
   end
 
@@ -178,13 +204,27 @@ module crossing_assign
     if (!rst_n) begin
       late_slot <= '0;
       late_count <= '0;
+      late_fault <= 1'b0;
       early_drops <= '0;
       new_address <= '0;
     end else if (phase == 2'd1) begin
       late_slot <= previous_slot;
       late_count <= previous_count;
+      late_fault <= processed_fault[FAULT_STAGES-1];
       early_drops <= {1'b0, ghost_dropped} + {3'b000, write_drops};
       new_address <= processing;
+    end
+  end
+
+  // Merge once after each new slot
+  // A marker in a phase-0 cycle is followed by a second phase 0, which must neither merge nor count again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_due <= 1'b0;
+    end else if (phase == 2'd1) begin
+      merge_due <= 1'b1;
+    end else if (phase == 2'd0) begin
+      merge_due <= 1'b0;
     end
   end
 
@@ -193,10 +233,12 @@ module crossing_assign
     if (!rst_n) begin
       copy_slot <= '0;
       copy_flag <= 1'b0;
+      copy_fault <= 1'b0;
       copy_address <= '0;
-    end else if (phase == 2'd0) begin
+    end else if (phase == 2'd0 && merge_due) begin
       copy_slot <= buffer_write_data;
       copy_flag <= slot_flag;
+      copy_fault <= slot_fault_flag;
       copy_address <= new_address;
     end
   end
@@ -242,6 +284,7 @@ module crossing_assign
       buffer_address <= '0;
       buffer_write_data <= '0;
       slot_flag <= 1'b0;
+      slot_fault_flag <= 1'b0;
     end else begin
       buffer_enable <= 1'b1;
       case (phase)
@@ -251,6 +294,7 @@ module crossing_assign
           buffer_address <= processing;
           buffer_write_data <= new_slot;
           slot_flag <= (ghost_dropped != '0) || (new_count > 4'd2);
+          slot_fault_flag <= processed_fault[FAULT_STAGES-1];
         end
         2'd2: begin
           buffer_write <= 1'b0;
@@ -258,30 +302,35 @@ module crossing_assign
           buffer_address <= read_address;
         end
         default: begin
-          buffer_write <= 1'b1;
+          buffer_write <= merge_due;
           buffer_read <= 1'b0;
           buffer_address <= copy_address;
           buffer_write_data <= {merged_second, merged_first};
           slot_flag <= copy_flag || (merge_drops != '0);
+          slot_fault_flag <= copy_fault || late_fault;
         end
       endcase
     end
   end
 
-  // Write and read the overflow flags beside the buffer
+  // Write and read the overflow and station fault flags beside the buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_flags <= '0;
+      fault_flags <= '0;
     end else if (buffer_enable && buffer_write) begin
       overflow_flags[buffer_address] <= slot_flag;
+      fault_flags[buffer_address] <= slot_fault_flag;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
+      slot_fault <= 1'b0;
     end else if (buffer_enable && buffer_read) begin
       overflow <= overflow_flags[buffer_address];
+      slot_fault <= fault_flags[buffer_address];
     end
   end
 
@@ -289,7 +338,7 @@ module crossing_assign
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
-    end else if (phase == 2'd0) begin
+    end else if (phase == 2'd0 && merge_due) begin
       dropped_count <= early_drops + {2'b00, merge_drops};
     end else begin
       dropped_count <= '0;

@@ -16,12 +16,11 @@ module frame_builder
   input  logic [FRAME_LATENCY_WIDTH-1:0]              frame_latency,
   input  logic [FRAME_LATENCY_WIDTH-1:0]              committed_frame_latency,
   input  logic [HYPOTHESES*STATIONS*DELAY_WIDTH-1:0]  delay,
-  input  logic [PARTITIONS*STATIONS-1:0]              mask,
-  input  logic [PARTITIONS*STATIONS-1:0]              station_ready,
 
   output logic [BUFFER_ADDRESS_WIDTH-1:0]             read_address,
   input  logic [SLOT_CANDIDATES*CANDIDATE_WIDTH-1:0]  read_data,
   input  logic                                        overflow,
+  input  logic                                        slot_fault,
 
   output logic [FRAME_WIDTH-1:0]                      frame_data,
   output logic                                        frame_start,
@@ -44,6 +43,7 @@ module frame_builder
   logic [LAG_WIDTH-1:0]      lag_search;
   logic                      latency_wrong;
   logic                      not_ready;
+  logic                      slot_arrived;
 
   // Number the frame's crossing, X = crossing - frame latency within the orbit
   assign offset_difference = {1'b0, crossing} - (CROSSING_WIDTH+1)'(frame_latency);
@@ -114,33 +114,43 @@ module frame_builder
     if (!rst_n) begin
       not_ready <= 1'b1;
       latency_error <= 1'b0;
-      station_fault <= 1'b0;
     end else begin
       if (phase == 2'd0) begin
         not_ready <= !aligned || latency_wrong || (hold != '0);
       end
       latency_error <= latency_wrong;
-      station_fault <= |(~mask & ~station_ready);
     end
   end
 
-  // Send the frame from the end of phase 1 for three cycles
+  // Follow the slot read of phase 0 to the cycle that returns its data
+  // A marker in a phase-0 cycle makes the next cycle phase 0 again, so this cycle is not always phase 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_arrived <= 1'b0;
+    end else begin
+      slot_arrived <= (phase == 2'd0);
+    end
+  end
+
+  // Send the frame from the end of that cycle until the next one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_data <= '0;
       frame_start <= 1'b0;
       frames_ready <= 1'b0;
+      station_fault <= 1'b0;
     end else begin
-      frame_start <= (phase == 2'd1);
-      if (phase == 2'd1) begin
+      frame_start <= slot_arrived;
+      if (slot_arrived) begin
         frame_data <= {not_ready ? 2'b10 : 2'b01,
                        frame_crossing,
                        read_data & {(SLOT_CANDIDATES*CANDIDATE_WIDTH){!not_ready}},
                        latency_wrong,
-                       station_fault,
+                       slot_fault && !not_ready,
                        not_ready,
                        overflow && !not_ready};
         frames_ready <= !not_ready;
+        station_fault <= slot_fault && !not_ready;
       end
     end
   end

@@ -120,6 +120,7 @@ module oot_trigger
   logic [SLOT_CANDIDATES*CANDIDATE_WIDTH-1:0] buffer_read_data;
   logic [BUFFER_ADDRESS_WIDTH-1:0]            read_address;
   logic                                       overflow;
+  logic                                       slot_fault;
   logic [5:0]                                 dropped_count;
 
   logic frames_ready;
@@ -416,9 +417,12 @@ module oot_trigger
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .phase             (phase),
+    .crossing_end      (crossing_end),
     .crossing          (crossing),
     .ring_latency      (ring_latency),
     .read_address      (read_address),
+    .mask              (mask),
+    .station_ready     (station_ready),
     .ghost_valid       (ghost_valid),
     .ghost_strip       (ghost_strip),
     .ghost_code        (ghost_code),
@@ -433,6 +437,7 @@ module oot_trigger
     .buffer_address    (buffer_address),
     .buffer_write_data (buffer_write_data),
     .overflow          (overflow),
+    .slot_fault        (slot_fault),
     .dropped_count     (dropped_count)
   );
 
@@ -460,11 +465,10 @@ module oot_trigger
     .frame_latency           (frame_latency),
     .committed_frame_latency (committed_frame_latency),
     .delay                   (delay),
-    .mask                    (mask),
-    .station_ready           (station_ready),
     .read_address            (read_address),
     .read_data               (buffer_read_data),
     .overflow                (overflow),
+    .slot_fault              (slot_fault),
     .frame_data              (frame_data),
     .frame_start             (frame_start),
     .frames_ready            (frames_ready),
