@@ -9,8 +9,7 @@
 #   one crossing early or up to two late
 # - the ring monitor's verdict after a shifted link marker or a core realignment, which the specification
 #   does not settle
-# - the cycle-exact frame timing while the core is unaligned or realigning, and the crossing in which
-#   the station fault bit follows the enable rule
+# - the cycle-exact frame timing while the core is unaligned
 # - the pipeline's results while the ring latency is below its bound (frames are then not ready)
 # A frame or register bit that differs between variants is left unchecked. A frame whose candidates
 # differ is an error of the case: its link words are emptied by the generator. The model raises
@@ -572,6 +571,7 @@ class Model:
         levels = sorted((self.link_time(j) + offset / CORE_PERIOD_PS, level)
                         for j, level, offset in self.case.link_resets)
         self.link_levels = levels
+        self.link_reset_asserts = set()
         mask_changes = self.mask_link_view()
         mask_times = [c[0] for c in mask_changes]
         self.ring = [[[] for _ in range(RING_DEPTH)] for _ in range(16)]
@@ -596,6 +596,7 @@ class Model:
                 level_index += 1
                 if new_level == 0 and level == 1:
                     release_j = None
+                    self.link_reset_asserts.add(change_time)
                     for station in range(16):
                         self.close_station(station, change_time, count, state)
                         count[station] = None
@@ -696,13 +697,16 @@ class Model:
             base[index] = not aligned or crossing["event"] == "realign"
         self.enabled = []
         delay = 9 + 3 * self.sync_shift
+        # A link reset clears the link side at once, so only the status synchronizer delays its start.
+        reset_delay = 2 + self.sync_shift
         for station in range(16):
             bad = list(base)
             for index, crossing in enumerate(self.crossings):
                 if crossing["part"].mask >> station & 1:
                     bad[index] = True
             for kind, begin, end in self.conditions[station]:
-                for index in range(self.crossing_at(begin + delay), min(count, self.crossing_at(end + delay))):
+                first = begin + (reset_delay if begin in self.link_reset_asserts else delay)
+                for index in range(self.crossing_at(first), min(count, self.crossing_at(end + delay))):
                     bad[index] = True
             result = []
             last_bad = -10 ** 9
@@ -757,6 +761,7 @@ class Model:
     def run_pipeline(self):
         self.buffer = {}
         self.flags = {}
+        self.fault_flags = {}
         self.unreliable = {}
         self.drop_events = []
         self.stale_reads = 0
@@ -772,6 +777,7 @@ class Model:
                 previous_survivors = []
                 slot_copy = []
                 self.flags = {}
+                self.fault_flags = {}
                 not_ready_until = -1
             top = crossing["top"]
             if crossing["event"] in ("first", "realign") or crossing["load"]:
@@ -790,6 +796,8 @@ class Model:
                 slot_copy = []
                 self.unreliable[slot_new] = True
                 self.unreliable[slot_old] = True
+                self.fault_flags[slot_new] = True
+                self.fault_flags[slot_old] = True
                 carry_unreliable = True
                 self.frame(index, crossing, index >= not_ready_until)
                 continue
@@ -835,6 +843,9 @@ class Model:
             self.flags[slot_new] = vote_drops + len(new) - len(new_kept) > 0
             self.buffer[slot_old] = [encode_candidate(c, top) for c in merged_kept]
             self.flags[slot_old] = self.flags.get(slot_old, False) or len(pool) > len(merged_kept)
+            processed_fault = self.processed_fault(index)
+            self.fault_flags[slot_old] = self.fault_flags.get(slot_old, True) or processed_fault
+            self.fault_flags[slot_new] = processed_fault
             unreliable = self.unreliable_now or carry_unreliable
             if drops or unreliable:
                 self.drop_events.append((crossing["start"] + 15, drops, unreliable))
@@ -876,9 +887,8 @@ class Model:
         slot_crossing = (crossing["count"] - top.frame_latency) % ORBIT
         ready = crossing["aligned"] and not top.latency_error() and settled
         crossing["ready"] = ready
-        fault = self.station_fault(index)
-        crossing["fault"] = fault
-        status = 8 * top.latency_error() | 4 * fault
+        crossing["fault"] = False
+        status = 8 * top.latency_error()
         candidates = [0, 0]
         if ready:
             slot = slot_crossing % BUFFER_DEPTH
@@ -890,14 +900,17 @@ class Model:
             stored = self.buffer[slot]
             candidates = stored + [0] * (2 - len(stored))
             status |= int(self.flags.get(slot, False))
+            crossing["fault"] = self.fault_flags.get(slot, True)
+            status |= 4 * crossing["fault"]
         else:
             status |= 2
         value = (1 if ready else 2) << 64 | slot_crossing << 52 | candidates[1] << 28 | candidates[0] << 4 | status
         crossing["frame"] = value
         crossing["slot_crossing"] = slot_crossing
 
-    def station_fault(self, index):
-        mask = self.crossings[index]["top"].mask
+    def processed_fault(self, index):
+        # A station that the partitions' mask of the crossing leaves unmasked is not enabled.
+        mask = self.crossings[index]["part"].mask
         for station in range(16):
             if not mask >> station & 1 and not self.enabled[station][index]:
                 return True
@@ -913,7 +926,7 @@ class Model:
         for span_start, span_release, release_edge in self.reset_spans:
             loose.append([int(span_start), None, "U"])
         for crossing in self.crossings:
-            if crossing["event"] in ("first", "realign"):
+            if crossing["event"] == "first":
                 for item in loose:
                     if item[1] is None and item[0] < crossing["start"]:
                         item[1] = crossing["start"] - 3
@@ -925,17 +938,11 @@ class Model:
             edge = crossing["start"] + 2
             if edge > self.case.end_edge - 3:
                 continue
-            if any(begin <= edge < end for begin, end, kind in loose):
+            # A crossing that an alignment cuts short still sends its frame, for one or two cycles.
+            aligning = index + 1 < len(self.crossings) and self.crossings[index + 1]["event"] in ("first", "realign")
+            if any(begin <= edge < end for begin, end, kind in loose) and not aligning:
                 continue
-            following = crossing["next_start"]
-            if following is not None and following < crossing["start"] + 3:
-                continue
-            # The station fault bit may follow the enable rule a crossing early or late.
             mask = (1 << 66) - 1
-            faults = {self.crossings[other]["fault"] for other in range(max(0, index - 1),
-                                                                        min(len(self.crossings), index + 2))}
-            if len(faults) > 1:
-                mask &= ~(1 << 2)
             records.append((edge, crossing["frame"], mask, crossing["slot_crossing"], crossing["start"]))
         return records, loose
 

@@ -628,6 +628,8 @@ def directed():
 
 def workload():
     src = Source("workload", seed=23)
+    # Align on a phase 2, so that no frame is cut short and every checked frame counts toward the throughput
+    src.bc0_edge = 42
     src.startup()
     first, last = 30, 1230
     src.all_valid(0, last + 40)
@@ -768,6 +770,9 @@ def orbits():
     src.read("ALIGN_ERROR", src.edge(shift + 40))
     src.read("READY", src.edge(shift + 45))
     late = 3 * ORBIT + 420
+    # The marker's registered cycle is phase 0 of crossing late + 2, which is cut to that one cycle. Its
+    # ready frame, of crossing late + 2 - FRAME_LATENCY, carries a track and must still be sent.
+    src.hyp_muon(late + 2 - wide.frame_latency, 2, 33, 5, 0, settings=wide)
     src.bc0(src.edge(late) + 5)
     src.read("CORE_ERROR", src.edge(late + 30))
     src.read("STATUS", src.edge(late + 40))

@@ -110,6 +110,42 @@ def test_kept_word():
     check(crossings == [160], "only slot 160 carries the muon (%s)" % crossings)
 
 
+def test_station_fault():
+    print("station fault: a ready frame has it when a crossing that processed its slot ran without a station")
+    src = g.Source("fault", seed=1)
+    src.startup()
+    src.end_edge = src.edge(80)
+    case = src.case()
+    model = m.Model(case, 2)
+    records, loose, reads = model.run()
+    first = min(i for i in range(len(model.crossings)) if all(model.enabled[s][i] for s in range(16)))
+    counts = {model.crossings[i]["count"]: i for i in range(len(model.crossings)) if model.crossings[i]["aligned"]}
+    ring = m.Settings(m.default_settings_values()).ring_latency
+    ready = [(value >> 52 & 0xFFF, value >> 2 & 1) for edge, value, mask, slot, start in records if value >> 64 == 1]
+    check(len(ready) > 0, "ready frames are sent (%d)" % len(ready))
+    wrong = [x for x, fault in ready if fault != int(counts[x + ring] < first)]
+    check(not wrong, "the bit follows the enables of core crossings X + RING_LATENCY and the next (wrong: %s)" % wrong)
+    check(any(fault for x, fault in ready) and not all(fault for x, fault in ready),
+          "the first ready frames have it and later ones do not")
+    not_ready = [value for edge, value, mask, slot, start in records if value >> 64 == 2]
+    check(not any(value >> 2 & 1 for value in not_ready), "frames sent not ready never have it")
+
+
+def test_cut_frame():
+    print("an alignment whose marker acts in a phase 0 still sends the frame in flight, for one cycle")
+    src = g.Source("cut", seed=1)
+    src.startup()
+    src.bc0(src.edge(60) + 5)
+    src.end_edge = src.edge(100)
+    case = src.case()
+    model = m.Model(case, 2)
+    records, loose, reads = model.run()
+    edges = [edge for edge, value, mask, slot, start in records]
+    sampled = src.edge(60) + 5
+    check(all(sampled + step in edges for step in (-3, 0, 3, 4)), "frames start at E - 3, E, E + 3 and then E + 4")
+    check(sampled + 1 not in edges and sampled + 2 not in edges, "no frame starts at E + 1 or E + 2")
+
+
 def test_must_fail():
     print("cases that must fail")
     src = g.Source("late_link", lag=5.5, seed=1)
@@ -172,6 +208,8 @@ def main():
     test_time_shift()
     test_r1_example()
     test_kept_word()
+    test_station_fault()
+    test_cut_frame()
     test_must_fail()
     if arguments.cases:
         test_cases()
