@@ -213,7 +213,8 @@ Crossing buffer
 ---------------
 
 The crossing buffer is one 256 x 48 single-port SRAM. Slot ``X`` holds the candidates of crossing ``X`` at address
-(``X`` mod 256), two 24-bit candidates a slot. A parallel register of 256 bits holds each slot's overflow flag. In each
+(``X`` mod 256), two 24-bit candidates a slot. Two parallel registers of 256 bits hold each slot's overflow and station
+fault flags (see *Frame output*). In each
 crossing the buffer serves exactly three accesses, one on each of the SRAM's clock edges: the frame read, then the write of
 the merged slot ``R - 1``, then the write of the new slot ``R``. So a read and a write never meet on one edge.
 
@@ -271,8 +272,10 @@ Frame output
 
 In phase 0 of core crossing ``cc`` the frame builder reads slot ``X = (cc - FRAME_LATENCY) mod 3564`` and sends it. The
 frame of crossing ``X`` is presented from edge ``E + 4 + 3 (X + FRAME_LATENCY)`` (modulo the orbit) for three cycles, and
-``frame_start`` is high in its first cycle. A frame leaves every three cycles while the core is out of reset, aligned or not. A realigning ``bc0`` at another phase
-restarts the phase count, so the frame in flight is cut short.
+``frame_start`` is high in its first cycle. A frame leaves every three cycles while the core is out of reset, aligned or not.
+A ``bc0`` that restarts the phase count at another phase, the first one after a core reset or a realigning one, cuts the
+crossing in progress short. That crossing's frame is still sent, from edge ``E + 2`` or ``E + 3``, and it lasts only until the
+first frame of the new count at edge ``E + 4``.
 
 ==========  ====================================================================================
 bits        field
@@ -282,14 +285,21 @@ bits        field
 [51:28]     candidate 1
 [27:4]      candidate 0
 [3]         latency error: a programmed latency lies outside its bounds
-[2]         station fault: some unmasked station is not enabled when the frame is sent
+[2]         station fault: in core crossing ``X + RING_LATENCY`` or ``X + RING_LATENCY + 1``, a
+            station was not enabled although the ``MASK`` value that the top held one crossing
+            earlier left it unmasked
 [1]         not ready: the slot is sent empty
 [0]         overflow: a candidate of this crossing was dropped
 ==========  ====================================================================================
 
-A frame is sent not ready, with both candidates and the overflow bit zero, while the core is unaligned, while a latency lies
-outside its bounds, and for ``FRAME_LATENCY + 2`` crossings after the core aligned, realigned, or loaded new settings. The
-crossing number counts on from the core's count in every case.
+A frame is sent not ready, with both candidates, the station fault bit and the overflow bit zero, while the core is
+unaligned, while a latency lies outside its bounds, and for ``FRAME_LATENCY + 2`` crossings after the core aligned, realigned,
+or loaded new settings. The crossing number counts on from the core's count in every case.
+
+The station fault bit is kept with each buffer slot, as the overflow flag is. The two core crossings of the bit are those
+that process slot ``X``, the second one through its kept words, and the mask is the one that the partitions apply in that
+crossing, since they load a new mask one crossing after the top. A frame with its slot and without the bit was therefore
+built with every unmasked station enabled, so it holds every track whose words the links delivered for its crossing.
 
 Latency bounds
 --------------
