@@ -773,9 +773,17 @@ def orbits():
     # The marker's registered cycle is phase 0 of crossing late + 2, which is cut to that one cycle. Its
     # ready frame, of crossing late + 2 - FRAME_LATENCY, carries a track and must still be sent.
     src.hyp_muon(late + 2 - wide.frame_latency, 2, 33, 5, 0, settings=wide)
+    # The last new slot before the cut, of crossing late - 23, is empty, and it still merges with the late
+    # candidate that crossing late - 22 gives it after the cut. The merged slot before it holds two
+    # candidates, so merging that one instead would drop a candidate.
+    edge = late + 2 - wide.ring_latency - 4
+    src.hyp_muon(edge - 2, 0, 12, 3, 0, settings=wide)
+    src.hyp_muon(edge - 2, 3, 50, 3, 0, settings=wide)
+    road_hits(src, edge, 2, 20, (-2, -2, 1, 1), 0, wide)
     src.bc0(src.edge(late) + 5)
     src.read("CORE_ERROR", src.edge(late + 30))
     src.read("STATUS", src.edge(late + 40))
+    src.read("DROPPED", src.edge(late + 50))
     src.end_edge = src.edge(late + 100)
     return src
 
