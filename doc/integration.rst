@@ -148,7 +148,7 @@ Frame at the east edge
 ``frame_data[65:0]`` and ``frame_start`` leave on the east edge above the keep-out. The chip's path from these pins to
 its capture register, setup included, must fit in 3.7 ns, counted from the ``clk_core`` edge at the block's registers
 (mean arrival). A frame is launched every three core cycles and held for those three cycles, and ``frame_start`` is high
-in its first cycle. The frame of crossing ``X`` starts at edge ``E + 4 + 3 (X + FRAME_LATENCY)``, where ``E`` is the
+in its first cycle. A ``bc0`` that restarts the phase count cuts the frame in flight to one or two cycles. The frame of crossing ``X`` starts at edge ``E + 4 + 3 (X + FRAME_LATENCY)``, where ``E`` is the
 edge at which the aligning ``bc0`` was sampled. Both outputs are low during a core reset. Sign-off timed these outputs
 against the budget at every corner and passed (run 71).
 

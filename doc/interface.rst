@@ -23,7 +23,7 @@ port                dir   width  clock       function
 ``link_valid``      in    16     clk_link    station ``k`` word is valid
 ``link_bc0``        in    16     clk_link    station ``k`` word is crossing 0
 ``bc0``             in    1      clk_core    crossing-zero marker, one cycle per orbit
-``frame_data``      out   66     clk_core    output frame, held for three cycles
+``frame_data``      out   66     clk_core    output frame, held for three cycles (fewer when cut short)
 ``frame_start``     out   1      clk_core    high in the first cycle of each frame
 ``axi_awaddr``      in    12     clk_ctrl    write address
 ``axi_awvalid``     in    1      clk_ctrl
