@@ -119,4 +119,5 @@ says so.
      - The settings and the registers that carry a status clear are cleared synchronously by a control reset synchronized
        on both edges, so the change is a timed transfer.
      - ``ctrl_reset`` (a reset in mid-traffic, and resets 1.3 ns before the ``clk_core`` edge at which a clear of
-       ``DROPPED`` and of ``CORE_ERROR`` acts); sign-off crossings check of both levels (runs 43 and 44)
+       ``DROPPED`` and of ``CORE_ERROR`` acts). The sign-off crossings check does not judge reset-domain crossings, so the
+       testbench is the only cover of the reset part
