@@ -840,3 +840,39 @@ fill.
        antenna PASS at both levels (0 markers); scan, four-state power-up and cell lists pass; flat passes against
        the top's registers and misses hold at fast by 0.007 ns against all registers; top detailed route 2,403 s
        with no stall (``release_signoff.rst``, ``run71_oot_trigger_final.png``)
+   * - 75
+     - partition
+     - global route (stopped)
+     - -1.627
+     - -12.146
+     - +0.100 / +0.047
+     - 0
+     - \-
+     - 608,682
+     - ``make -k -j4 views-oot_subsector`` in a fresh clone of commit 1b06c39 (ring monitor placing each word modulo
+       three ring lengths on eleven bits, 26,932 logic cells against 26,146). Placement read -1.811 ns, the tree
+       -1.525 ns, and global route stopped on ``FLW-0050``. The worst paths run from the stations' lanes and enables
+       (``ready_previous``) into the road matcher's ``seed_time`` registers, zigzagging across the die
+       (``fault_fixes_layout.rst``)
+   * - 76
+     - partition
+     - placement (probe)
+     - -0.029
+     - -0.050
+     - -0.376 / -0.169
+     - \-
+     - \-
+     - 537,284
+     - the old ring monitor (partition RTL of 56c5164) through placement with the same flow: the figure of earlier
+       builds, so the flow is unchanged and the new monitor's logic moved the placement
+   * - 77
+     - partition
+     - placement (probe)
+     - -0.131
+     - -1.097
+     - -0.374 / -0.165
+     - \-
+     - \-
+     - 538,842
+     - commit 6ed5a1b's ring monitor, which sums the drift on a few bits (26,712 logic cells) with the same judgement,
+       through placement
