@@ -89,9 +89,11 @@ module oot_trigger_tb;
   int axi_checked = 0;
   bit finished = 1'b0;
 
-  // Link clock stops
+  // Link clock stops and phase drifts
   int stop_edge [$];
   int stop_periods [$];
+  int drift_edge [$];
+  int drift_ps [$];
 
   // Loose frame regions
   int loose_begin [$];
@@ -144,6 +146,10 @@ module oot_trigger_tb;
         count = $sscanf(line, "H %d %d", first, second);
         stop_edge.push_back(first);
         stop_periods.push_back(second);
+      end else if (line[0] == "D") begin
+        count = $sscanf(line, "D %d %d", first, second);
+        drift_edge.push_back(first);
+        drift_ps.push_back(second);
       end
     end
     $fclose(handle);
@@ -192,18 +198,28 @@ module oot_trigger_tb;
     end
   end
 
-  // Link clock, with its own phase and its programmed stops
+  // Link clock, with its own phase, its drifts and its programmed stops
+  // A drift lengthens every link cycle after its edge, so the phase against clk_core moves by that much a cycle.
   initial begin
     int stop_index;
+    int drift_index;
+    real drift_ns;
     stop_index = 0;
+    drift_index = 0;
+    drift_ns = 0.0;
     #1;
     #(2.0 * half_ns + link_phase_ns - 1.0);
     forever begin
       link_edge = link_edge + 1;
       clk_link = 1'b1;
+      if (drift_index < drift_edge.size() && drift_edge[drift_index] == link_edge) begin
+        drift_ns = $itor(drift_ps[drift_index]) / 1000.0;
+        $display("bench: clk_link drifts by %0d ps a cycle from edge %0d", drift_ps[drift_index], link_edge);
+        drift_index++;
+      end
       #(3.0 * half_ns);
       clk_link = 1'b0;
-      #(3.0 * half_ns);
+      #(3.0 * half_ns + drift_ns);
       if (stop_index < stop_edge.size() && stop_edge[stop_index] == link_edge) begin
         $display("bench: clk_link stopped after edge %0d for %0d periods", link_edge, stop_periods[stop_index]);
         #(6.0 * half_ns * stop_periods[stop_index]);
