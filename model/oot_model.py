@@ -7,11 +7,11 @@
 #   alignment errors, ring monitor, bad words, and the station mask into the link domain)
 # - the cycle at which the AXI4-Lite slave takes a write, so a commit or a control reset may load the core
 #   one crossing early or up to two late
-# - the ring monitor's verdict after a shifted link marker or a core realignment, which the specification
-#   does not settle
 # - the cycle-exact frame timing while the core is unaligned or realigning, and the crossing in which
 #   the station fault bit follows the enable rule
 # - the pipeline's results while the ring latency is below its bound (frames are then not ready)
+# - the ring monitor's verdict on a link that moved by between four and five core cycles (such a case is
+#   refused)
 # A frame or register bit that differs between variants is left unchecked. A frame whose candidates
 # differ is an error of the case: its link words are emptied by the generator. The model raises
 # SpecHazard where a ready frame would show a slot built from ring words that were never written, are
@@ -31,6 +31,10 @@ STALE_CROSSINGS = 480
 CORE_PERIOD_PS = 8316
 
 STATION_POSITION = (-3, -1, 1, 3)
+
+# Ring monitor limits in core cycles
+MONITOR_TOLERANCE = 4
+MONITOR_STOP_GAP = 7.5
 
 REGISTERS = {
     0x000: ("ID", "ro", 0x4F4F5401, 0xFFFFFFFF),
@@ -296,6 +300,22 @@ def encode_candidate(candidate, settings):
             candidate["fine"] << 5 | candidate["quality"] << 2 | candidate["hypothesis"])
 
 
+# Link clock
+
+def link_edge_time(phase, j, stops, drifts):
+    # Time of link edge j in core cycles: one crossing a word, the stopped periods, and every drift
+    # lengthening the link cycles after its own edge until the next drift takes over.
+    stopped = sum(periods for stop_edge, periods in stops if j > stop_edge)
+    drifted = 0
+    ordered = sorted(drifts)
+    for index, (drift_edge, drift_ps) in enumerate(ordered):
+        until = ordered[index + 1][0] if index + 1 < len(ordered) else j
+        cycles = min(j, until) - drift_edge
+        if cycles > 0:
+            drifted += cycles * drift_ps / CORE_PERIOD_PS
+    return phase + 3 * (j + stopped) + drifted
+
+
 # Case files
 
 class Case:
@@ -304,6 +324,7 @@ class Case:
         self.link_words = {}
         self.link_resets = []
         self.link_stops = []
+        self.link_drifts = []
         self.core_events = []
         self.axi = []
         self.end_edge = 0
@@ -323,6 +344,8 @@ class Case:
                     self.link_resets.append((int(fields[1]), int(fields[2]), int(fields[3])))
                 elif fields[0] == "H":
                     self.link_stops.append((int(fields[1]), int(fields[2])))
+                elif fields[0] == "D":
+                    self.link_drifts.append((int(fields[1]), int(fields[2])))
         with open(stem + ".core") as handle:
             for line in handle:
                 fields = line.split()
@@ -365,14 +388,13 @@ def parse_axi_line(fields):
 # The model
 
 class Model:
-    # One exact timing of the case. The variants move the settings loads, the synchronizers and the ring
-    # monitor's verdict where the specification leaves them open; run_variants merges them.
-    def __init__(self, case, fit_candidates, load_shift=0, sync_shift=0, monitor_fault=False):
+    # One exact timing of the case. The variants move the settings loads and the synchronizers where the
+    # specification leaves them open; run_variants merges them.
+    def __init__(self, case, fit_candidates, load_shift=0, sync_shift=0):
         self.case = case
         self.fit_candidates = fit_candidates
         self.load_shift = load_shift
         self.sync_shift = sync_shift
-        self.monitor_fault = monitor_fault
         self.phase = case.link_phase_ps / CORE_PERIOD_PS
 
     # Control domain: staged and committed registers, in the order the bench issues them
@@ -547,11 +569,7 @@ class Model:
     # Link domain: receivers, counts, ring writes and the conditions seen by the core
 
     def link_time(self, j):
-        stopped = 0
-        for stop_edge, periods in self.case.link_stops:
-            if j > stop_edge:
-                stopped += periods
-        return self.phase + 3 * (j + stopped)
+        return link_edge_time(self.phase, j, self.case.link_stops, self.case.link_drifts)
 
     def mask_link_view(self):
         # The link side sees a mask change one input register and a two-flop synchronizer after the partition.
@@ -566,12 +584,11 @@ class Model:
 
     def run_link(self):
         end_time = self.case.end_edge
-        last_j = int((end_time - self.phase) / 3) + 1
-        for stop_edge, periods in self.case.link_stops:
-            last_j -= periods
+        last_j = 0
+        while self.link_time(last_j) <= end_time:
+            last_j += 1
         levels = sorted((self.link_time(j) + offset / CORE_PERIOD_PS, level)
                         for j, level, offset in self.case.link_resets)
-        self.link_levels = levels
         mask_changes = self.mask_link_view()
         mask_times = [c[0] for c in mask_changes]
         self.ring = [[[] for _ in range(RING_DEPTH)] for _ in range(16)]
@@ -585,6 +602,7 @@ class Model:
         count = [None] * 16
         state = {"align_error": [None] * 16, "bad_word": [None] * 16, "unaligned_since": [0.0] * 16,
                  "ring_fault": [None] * 16}
+        reference = [None] * 16
         unaligned_written = [False] * 16
         level = 0
         level_index = 0
@@ -599,6 +617,7 @@ class Model:
                     for station in range(16):
                         self.close_station(station, change_time, count, state)
                         count[station] = None
+                        reference[station] = None
                         unaligned_written[station] = False
                 elif new_level == 1 and level == 0:
                     release_j = j + 1
@@ -606,23 +625,21 @@ class Model:
             if level == 0 or release_j is None or j <= release_j:
                 continue
             previous_time = self.link_time(j - 1)
-            if time - previous_time > 3.5:
-                for station in range(16):
-                    if count[station] is not None and state["ring_fault"][station] is None:
-                        state["ring_fault"][station] = previous_time + 3
+            self.judge_link(time, previous_time, time - self.phase - 3 * j, count, reference, state)
             mask = mask_changes[bisect.bisect_right(mask_times, time) - 1][1]
+            # Write the word two link edges after it is taken, so the last two before a stop wait for the restart
+            written = self.link_time(j + 2)
             for station in range(16):
                 valid, marker, data = self.case.link_words.get((j, station), (0, 0, None))
                 if marker:
                     if count[station] is None:
                         count[station] = 0
+                        reference[station] = time - self.phase - 3 * j
                         self.conditions[station].append(("unaligned", state["unaligned_since"][station], time))
                     elif count[station] != ORBIT - 1:
                         count[station] = 0
                         if state["align_error"][station] is None:
                             state["align_error"][station] = time
-                        if self.monitor_fault and state["ring_fault"][station] is None:
-                            state["ring_fault"][station] = time
                     else:
                         count[station] = 0
                         self.close_span(station, "align_error", time, state)
@@ -641,16 +658,34 @@ class Model:
                     self.first_hit[station] = time
                 if count[station] is None:
                     if not unaligned_written[station]:
-                        self.invalidations[station].append(time + 3)
+                        self.invalidations[station].append(written)
                         unaligned_written[station] = True
                     continue
                 address = count[station] % RING_DEPTH
                 self.ring[station][address].append((count[station], stored, j))
-                self.ring_times[station][address].append(time + 3)
+                self.ring_times[station][address].append(written)
         for station in range(16):
             self.close_station(station, end_time + 1e6, count, state)
-        if self.monitor_fault:
-            self.core_realign_faults()
+
+    def judge_link(self, time, previous_time, offset, count, reference, state):
+        # Ring monitor: a link word may land up to MONITOR_TOLERANCE core cycles early or late against the
+        # position of the first word after alignment, which covers a drift of less than one crossing or one
+        # missed link edge. A gap of two or more missed edges is a stop, found 10 to 11 core cycles after the
+        # last edge, or earlier when the words already run late, since the late word is then missed first.
+        # A condition dated two cycles after the last edge disables the same crossings as that fault.
+        previous_offset = offset - (time - previous_time - 3)
+        for station in range(16):
+            if count[station] is None or reference[station] is None or state["ring_fault"][station] is not None:
+                continue
+            move = offset - reference[station]
+            if time - previous_time > MONITOR_STOP_GAP:
+                late = previous_offset - reference[station]
+                state["ring_fault"][station] = previous_time + 2 - max(0.0, late - 1)
+            elif abs(move) >= MONITOR_TOLERANCE + 1:
+                state["ring_fault"][station] = time
+            elif abs(move) > MONITOR_TOLERANCE:
+                raise CaseError("station %d: link moved by %.2f core cycles at %.1f, where the ring monitor's "
+                                "verdict is open" % (station, move, time))
 
     def close_span(self, station, kind, time, state):
         since = state[kind][station]
@@ -668,19 +703,6 @@ class Model:
         for kind in ("align_error", "bad_word", "ring_fault"):
             self.close_span(station, kind, time, state)
         state["unaligned_since"][station] = time
-
-    def core_realign_faults(self):
-        # Variant in which a core realignment trips every ring monitor until the next link reset.
-        resets = [time for time, level in self.link_levels if level == 0]
-        for crossing in self.crossings:
-            if crossing["event"] != "realign":
-                continue
-            time = crossing["start"]
-            later = [r for r in resets if r > time]
-            until = later[0] if later else self.case.end_edge + 1e6
-            for station in range(16):
-                self.ring_fault_spans[station].append((time, until))
-                self.conditions[station].append(("ring_fault", time, until))
 
     # Station enable rule
 
@@ -1081,7 +1103,7 @@ class Model:
 
 
 VARIANTS = [dict(), dict(load_shift=-1), dict(load_shift=1), dict(load_shift=2), dict(sync_shift=-1),
-            dict(sync_shift=1), dict(monitor_fault=True)]
+            dict(sync_shift=1)]
 
 
 def run_variants(case, fit_candidates):

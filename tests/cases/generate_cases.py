@@ -33,6 +33,7 @@ class Source:
         self.markers = {}
         self.link_resets = []
         self.link_stops = []
+        self.link_drifts = []
         self.core = []
         self.axi = []
         self.axi_free = 0
@@ -54,8 +55,7 @@ class Source:
         return j - self.j0 + stopped
 
     def link_time(self, j):
-        stopped = sum(periods for stop, periods in self.link_stops if j > stop)
-        return self.phase + 3 * (j + stopped)
+        return m.link_edge_time(self.phase, j, self.link_stops, self.link_drifts)
 
     def set_link_origin(self):
         self.j0 = int(round((self.edge(0) + 3 * self.lag - self.phase) / 3))
@@ -78,6 +78,9 @@ class Source:
 
     def link_stop(self, j, periods):
         self.link_stops.append((j, periods))
+
+    def link_drift(self, j, drift_ps):
+        self.link_drifts.append((j, drift_ps))
 
     def marker(self, j, stations=range(16)):
         self.markers.setdefault(j, set()).update(stations)
@@ -218,6 +221,7 @@ class Source:
                     case.link_words[(j, station)] = (int(valid), int(marker), data)
         case.link_resets = list(self.link_resets)
         case.link_stops = list(self.link_stops)
+        case.link_drifts = list(self.link_drifts)
         for edge, line in sorted(self.core):
             fields = line.split()
             if fields[0] == "B":
@@ -855,18 +859,54 @@ def link_stop_run():
     src = Source("link_stop", seed=67)
     src.startup()
     src.random_traffic(30, 760, muons_per_crossing=0.5, noise_per_crossing=2.0)
+
+    # Miss one link edge in mid-traffic, which moves the words by one crossing and is no ring fault
+    missed = 300
+    src.link_stop(src.link_edge_of(missed), 1)
+    src.read("RING_ERROR", src.edge(missed + 40))
+    src.read("READY", src.edge(missed + 45))
+
+    # Stop the link clock
     stop = 650
-    src.link_stop(src.link_edge_of(stop), 12)
+    stop_edge = src.link_edge_of(stop)
+    src.link_stop(stop_edge, 12)
     src.read("RING_ERROR", src.edge(stop + 40))
     src.read("READY", src.edge(stop + 45))
     src.read("STATUS", src.edge(stop + 50))
+
+    # Empty the earlier lap of the ring slots that the core reads before the stop is found
+    # The last two words before the stop reach the ring only when the clock restarts, and the next one
+    # never does. The stations stay enabled while the core reads these slots, which still hold the lap
+    # before, up to the crossing that processes the last word but one.
+    count = stop_edge - src.j0
+    settings = src.settings
+    for station in range(16):
+        lag = max(settings.delay[h][station % 4] // 16 for h in range(3))
+        for word in range(count - 1, count + lag):
+            src.hits.pop((station, src.physical(src.j0 + word - m.RING_DEPTH)), None)
+
+    # Leave a road of hypothesis 2 in the lap read one crossing later, which shows a late stop
+    for station in range(4):
+        delay = settings.delay[2][station]
+        word = count + delay // 16
+        src.hits[(4 + station, src.physical(src.j0 + word - m.RING_DEPTH))] = [(30, delay % 16)]
+
     src.end_edge = src.edge(stop + 110)
     return src
 
 
 def link_phase_run():
-    src = Source("link_phase", seed=71)
+    src = Source("link_phase", phase_ps=14716, seed=71)
     src.startup()
+
+    # Start the link 6.4 ns after a core edge and drift it later by 40 ps a cycle, 0.83 crossing in all
+    src.link_drift(src.link_edge_of(40), 40)
+    src.read("READY", src.edge(300))
+    src.read("RING_ERROR", src.edge(305))
+    src.link_drift(src.link_edge_of(560), 0)
+    src.read("RING_ERROR", src.edge(540))
+    src.read("READY", src.edge(545))
+
     # Start once the links have written every ring slot. Each marker below numbers the link words
     # afresh, so the core then reads slots that only an earlier lap wrote, and these must not hold
     # whatever the memories held at power-up.
@@ -1069,6 +1109,8 @@ def write_link(path, src, case):
             events.append((j, 1, level, "X %d %d %d" % (j, level, offset)))
         for j, periods in case.link_stops:
             events.append((j, 2, 0, "H %d %d" % (j, periods)))
+        for j, drift_ps in case.link_drifts:
+            events.append((j, 3, 0, "D %d %d" % (j, drift_ps)))
         for event in sorted(events):
             handle.write(event[3] + "\n")
 

@@ -147,6 +147,48 @@ def test_must_fail():
           "a road held in current words alone is refused, since the next crossing finds it again")
 
 
+def ring_faults(src):
+    # Ring monitor faults of every station, as (station, time) pairs, or the case's error.
+    model = m.Model(src.case(), 2)
+    try:
+        model.run_control()
+        model.run_core()
+        model.run_link()
+    except m.CaseError as error:
+        return str(error)
+    return [(station, begin) for station in range(16) for begin, end in model.ring_fault_spans[station]]
+
+
+def link_source(name, stop=None, drift=None, stop_at=100):
+    src = g.Source(name, seed=1)
+    src.startup()
+    if drift:
+        src.link_drift(src.link_edge_of(50), drift)
+        src.link_drift(src.link_edge_of(550), 0)
+    if stop:
+        src.link_stop(src.link_edge_of(stop_at), stop)
+    src.end_edge = src.edge(650)
+    return src
+
+
+def test_ring_monitor():
+    print("ring monitor: drift and missed link edges")
+    check(ring_faults(link_source("missed", stop=1)) == [], "one missed link edge is no fault")
+    stopped = link_source("stopped", stop=2)
+    faults = ring_faults(stopped)
+    last = stopped.link_time(stopped.link_edge_of(100))
+    check(isinstance(faults, list) and len(faults) == 16 and all(abs(t - last - 2) < 1e-6 for _, t in faults),
+          "two missed link edges are a stop on every station, dated two cycles after the last edge (%s)" %
+          (faults if isinstance(faults, str) else len(faults)))
+    check(ring_faults(link_source("slow", drift=40)) == [], "a drift of 2.4 core cycles (0.8 crossing) is no fault")
+    check(ring_faults(link_source("slower", drift=60)) == [], "a drift of 3.6 core cycles, within four, is no fault")
+    faults = ring_faults(link_source("fast", drift=40, stop=1, stop_at=560))
+    check(isinstance(faults, list) and len(faults) == 16,
+          "a drift of 2.4 core cycles and a missed edge, 5.4 in all, are a fault on every station")
+    check(isinstance(ring_faults(link_source("open", drift=75)), str),
+          "a drift that ends between 4 and 5 core cycles is refused, since the monitor's verdict is open")
+
+
 def test_cases():
     print("committed cases against a fresh run of the generator")
     out = tempfile.mkdtemp()
@@ -168,11 +210,13 @@ def main():
     if arguments.bad:
         original = m.line_fit
         m.line_fit = lambda points: (original(points)[0], original(points)[1] + (len(points) == 3))
+        m.MONITOR_TOLERANCE = 2
     test_fit(arguments.samples)
     test_time_shift()
     test_r1_example()
     test_kept_word()
     test_must_fail()
+    test_ring_monitor()
     if arguments.cases:
         test_cases()
     if failures:
