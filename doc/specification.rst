@@ -333,11 +333,17 @@ slots out of every fit. The link-side conditions cross into ``clk_core`` through
 which a station becomes enabled can move by one.
 
 The ring monitor brings a free-running 9-bit Gray count of link words from the ungated ``clk_link`` into ``clk_core``. It
-takes the distance between that count and a free-running count of core crossings, which ``bc0`` never reloads, when the
-station's link side and the core are both aligned, and it flags a fault when the distance later moves by more than one
-crossing. The fault is held until the link side loses alignment. A stopped link clock is found within three crossings. A
-shifted link marker or a realigning ``bc0`` moves neither count, so neither trips the monitor. The monitor ignores the
-pointer while the link side is in reset or unaligned, since a reset clears the Gray count in one step.
+places every new word in core cycles, at three times the distance between that count and a free-running count of core
+crossings less the free-running core phase. A link with a steady phase thus gives every word the same position, and
+``bc0`` reloads neither count. Once the station's link side and the core are both aligned, the first new word sets the
+reference. A later word may land up to four core cycles earlier or later than the reference, which covers a move of
+one crossing and one cycle of the synchronizer. A word that lands five or more cycles early or late flags a fault. So a
+drift of the link phase by less than one crossing, or one missed link edge, is no fault, but a missed edge on top of a
+drift of two cycles or more later is. The monitor also flags a fault when the count has not moved for eight core
+cycles. A stopped link clock is thus found 10 to 11 core cycles after its last edge (a cycle later if the synchronizer
+resolves late), within three crossings of its first missed edge. The fault is held until the link side loses
+alignment. A shifted link marker or a realigning ``bc0`` moves neither count, so neither trips the monitor. The monitor
+ignores the pointer while the link side is in reset or unaligned, since a reset clears the Gray count in one step.
 
 Settings
 --------
