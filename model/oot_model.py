@@ -672,17 +672,18 @@ class Model:
         # position of the first word after alignment, which covers a drift of less than one crossing or one
         # missed link edge. A gap of two or more missed edges is a stop, found 10 to 11 core cycles after the
         # last edge, or earlier when the words already run late, since the late word is then missed first.
-        # A condition dated two cycles after the last edge disables the same crossings as that fault.
+        # A condition dated two cycles after the last edge disables the same crossings as that fault. A gap
+        # that leaves the words five cycles late is found in the same way. A drift moves them gradually, so
+        # it passes the open band between four and five cycles first, where the case is refused.
         previous_offset = offset - (time - previous_time - 3)
         for station in range(16):
             if count[station] is None or reference[station] is None or state["ring_fault"][station] is not None:
                 continue
             move = offset - reference[station]
-            if time - previous_time > MONITOR_STOP_GAP:
+            if time - previous_time > MONITOR_STOP_GAP or (time - previous_time > 3.5 and
+                                                           move >= MONITOR_TOLERANCE + 1):
                 late = previous_offset - reference[station]
                 state["ring_fault"][station] = previous_time + 2 - max(0.0, late - 1)
-            elif abs(move) >= MONITOR_TOLERANCE + 1:
-                state["ring_fault"][station] = time
             elif abs(move) > MONITOR_TOLERANCE:
                 raise CaseError("station %d: link moved by %.2f core cycles at %.1f, where the ring monitor's "
                                 "verdict is open" % (station, move, time))

@@ -783,6 +783,13 @@ def link_reset_run():
     src = Source("link_reset", seed=53)
     src.startup()
     src.random_traffic(30, 1300, muons_per_crossing=0.4, noise_per_crossing=1.0)
+
+    # Miss one link edge in mid-traffic, which moves the words by one crossing and is no ring fault
+    missed = 300
+    src.link_stop(src.link_edge_of(missed), 1)
+    src.read("RING_ERROR", src.edge(missed + 40))
+    src.read("READY", src.edge(missed + 45))
+
     # Reset the links alone in mid-traffic and release them so that the first word after the reset
     # ends carries the marker; the new count keeps the ring addresses (a multiple of 512 apart).
     start = 700
@@ -860,36 +867,17 @@ def link_stop_run():
     src.startup()
     src.random_traffic(30, 760, muons_per_crossing=0.5, noise_per_crossing=2.0)
 
-    # Miss one link edge in mid-traffic, which moves the words by one crossing and is no ring fault
-    missed = 300
-    src.link_stop(src.link_edge_of(missed), 1)
-    src.read("RING_ERROR", src.edge(missed + 40))
-    src.read("READY", src.edge(missed + 45))
+    # Drift the link 3.5 core cycles earlier, so that the silent count finds the stop two crossings before
+    # the late word does
+    src.link_drift(src.link_edge_of(40), -48)
+    src.link_drift(src.link_edge_of(640), 0)
 
     # Stop the link clock
     stop = 650
-    stop_edge = src.link_edge_of(stop)
-    src.link_stop(stop_edge, 12)
+    src.link_stop(src.link_edge_of(stop), 12)
     src.read("RING_ERROR", src.edge(stop + 40))
     src.read("READY", src.edge(stop + 45))
     src.read("STATUS", src.edge(stop + 50))
-
-    # Empty the earlier lap of the ring slots that the core reads before the stop is found
-    # The last two words before the stop reach the ring only when the clock restarts, and the next one
-    # never does. The stations stay enabled while the core reads these slots, which still hold the lap
-    # before, up to the crossing that processes the last word but one.
-    count = stop_edge - src.j0
-    settings = src.settings
-    for station in range(16):
-        lag = max(settings.delay[h][station % 4] // 16 for h in range(3))
-        for word in range(count - 1, count + lag):
-            src.hits.pop((station, src.physical(src.j0 + word - m.RING_DEPTH)), None)
-
-    # Leave a road of hypothesis 2 in the lap read one crossing later, which shows a late stop
-    for station in range(4):
-        delay = settings.delay[2][station]
-        word = count + delay // 16
-        src.hits[(4 + station, src.physical(src.j0 + word - m.RING_DEPTH))] = [(30, delay % 16)]
 
     src.end_edge = src.edge(stop + 110)
     return src
@@ -899,13 +887,19 @@ def link_phase_run():
     src = Source("link_phase", phase_ps=14716, seed=71)
     src.startup()
 
-    # Start the link 6.4 ns after a core edge and drift it later by 40 ps a cycle, 0.83 crossing in all
+    # Start the link 6.4 ns after a core edge and drift it later by 40 ps a cycle, 0.74 crossing in all
     src.link_drift(src.link_edge_of(40), 40)
     src.read("READY", src.edge(300))
     src.read("RING_ERROR", src.edge(305))
-    src.link_drift(src.link_edge_of(560), 0)
-    src.read("RING_ERROR", src.edge(540))
-    src.read("READY", src.edge(545))
+    src.link_drift(src.link_edge_of(500), 0)
+    src.read("RING_ERROR", src.edge(490))
+    src.read("READY", src.edge(495))
+
+    # Miss one link edge, which moves the words by more than one crossing in all and is a ring fault
+    src.link_stop(src.link_edge_of(510), 1)
+    src.read("RING_ERROR", src.edge(530))
+    src.read("READY", src.edge(535))
+    src.write("RING_ERROR", 0xFFFF, src.edge(575))
 
     # Start once the links have written every ring slot. Each marker below numbers the link words
     # afresh, so the core then reads slots that only an earlier lap wrote, and these must not hold

@@ -2,8 +2,11 @@
 T 1 1 2000
 R 942 054 0000ffff ffffffff 0
 R 962 04c 00000000 ffffffff 0
-R 1662 04c 00000000 ffffffff 0
-R 1682 054 0000ffff ffffffff 0
+R 1512 04c 00000000 ffffffff 0
+R 1532 054 0000ffff ffffffff 0
+R 1632 04c 0000ffff ffffffff 0
+R 1652 054 00000000 ffffffff 0
+W 1768 04c 0000ffff f 0
 R 1812 04c 00000000 ffffffff 0
 R 1832 054 0000ffff ffffffff 0
 R 1948 04c 00000000 ffffffff 0
