@@ -872,6 +872,9 @@ def link_stop_run():
     src.link_drift(src.link_edge_of(40), -48)
     src.link_drift(src.link_edge_of(640), 0)
 
+    # Mask all but station 2 of each partition, so that the frames' station fault bit follows its monitor alone
+    src.commit([("MASK", 0xBBBB)], src.edge(560))
+
     # Stop the link clock
     stop = 650
     src.link_stop(src.link_edge_of(stop), 12)
