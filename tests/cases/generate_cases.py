@@ -921,7 +921,15 @@ def link_phase_run():
         a += 45
     src.read("ALIGN_ERROR", src.edge(a))
     src.read("RING_ERROR", src.edge(a + 5))
-    src.end_edge = src.edge(a + 20)
+
+    # Drift the link 2.5 core cycles earlier and miss two edges. The late words stay within the tolerance,
+    # so only the silent count finds this stop.
+    src.link_drift(src.link_edge_of(a + 10), -80)
+    src.link_drift(src.link_edge_of(a + 270), 0)
+    src.link_stop(src.link_edge_of(a + 290), 2)
+    src.read("RING_ERROR", src.edge(a + 330))
+    src.read("READY", src.edge(a + 335))
+    src.end_edge = src.edge(a + 350)
     return src
 
 

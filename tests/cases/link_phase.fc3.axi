@@ -25,3 +25,5 @@ R 2758 04c 00000000 ffffffff 0
 R 2778 054 0000ffff ffffffff 0
 R 2802 048 00000000 ffffffff 0
 R 2822 04c 00000000 ffffffff 0
+R 3792 04c 0000ffff ffffffff 0
+R 3812 054 00000000 ffffffff 0
