@@ -33,6 +33,7 @@ class Source:
         self.markers = {}
         self.link_resets = []
         self.link_stops = []
+        self.link_drifts = []
         self.core = []
         self.axi = []
         self.axi_free = 0
@@ -54,8 +55,7 @@ class Source:
         return j - self.j0 + stopped
 
     def link_time(self, j):
-        stopped = sum(periods for stop, periods in self.link_stops if j > stop)
-        return self.phase + 3 * (j + stopped)
+        return m.link_edge_time(self.phase, j, self.link_stops, self.link_drifts)
 
     def set_link_origin(self):
         self.j0 = int(round((self.edge(0) + 3 * self.lag - self.phase) / 3))
@@ -78,6 +78,9 @@ class Source:
 
     def link_stop(self, j, periods):
         self.link_stops.append((j, periods))
+
+    def link_drift(self, j, drift_ps):
+        self.link_drifts.append((j, drift_ps))
 
     def marker(self, j, stations=range(16)):
         self.markers.setdefault(j, set()).update(stations)
@@ -226,6 +229,7 @@ class Source:
                     case.link_words[(j, station)] = (int(valid), int(marker), data)
         case.link_resets = list(self.link_resets)
         case.link_stops = list(self.link_stops)
+        case.link_drifts = list(self.link_drifts)
         for edge, line in sorted(self.core):
             fields = line.split()
             if fields[0] == "B":
@@ -800,6 +804,13 @@ def link_reset_run():
     src = Source("link_reset", seed=53)
     src.startup()
     src.random_traffic(30, 1300, muons_per_crossing=0.4, noise_per_crossing=1.0)
+
+    # Miss one link edge in mid-traffic, which moves the words by one crossing and is no ring fault
+    missed = 300
+    src.link_stop(src.link_edge_of(missed), 1)
+    src.read("RING_ERROR", src.edge(missed + 40))
+    src.read("READY", src.edge(missed + 45))
+
     # Reset the links alone in mid-traffic and release them so that the first word after the reset
     # ends carries the marker; the new count keeps the ring addresses (a multiple of 512 apart).
     start = 700
@@ -890,18 +901,44 @@ def link_stop_run():
     src = Source("link_stop", seed=67)
     src.startup()
     src.random_traffic(30, 760, muons_per_crossing=0.5, noise_per_crossing=2.0)
+
+    # Drift the link 3.5 core cycles earlier, so that the silent count finds the stop two crossings before
+    # the late word does
+    src.link_drift(src.link_edge_of(40), -48)
+    src.link_drift(src.link_edge_of(640), 0)
+
+    # Mask all but station 2 of each partition, so that the frames' station fault bit follows its monitor alone
+    src.commit([("MASK", 0xBBBB)], src.edge(560))
+
+    # Stop the link clock
     stop = 650
     src.link_stop(src.link_edge_of(stop), 12)
     src.read("RING_ERROR", src.edge(stop + 40))
     src.read("READY", src.edge(stop + 45))
     src.read("STATUS", src.edge(stop + 50))
+
     src.end_edge = src.edge(stop + 110)
     return src
 
 
 def link_phase_run():
-    src = Source("link_phase", seed=71)
+    src = Source("link_phase", phase_ps=14716, seed=71)
     src.startup()
+
+    # Start the link 6.4 ns after a core edge and drift it later by 40 ps a cycle, 0.74 crossing in all
+    src.link_drift(src.link_edge_of(40), 40)
+    src.read("READY", src.edge(300))
+    src.read("RING_ERROR", src.edge(305))
+    src.link_drift(src.link_edge_of(500), 0)
+    src.read("RING_ERROR", src.edge(490))
+    src.read("READY", src.edge(495))
+
+    # Miss one link edge, which moves the words by more than one crossing in all and is a ring fault
+    src.link_stop(src.link_edge_of(510), 1)
+    src.read("RING_ERROR", src.edge(530))
+    src.read("READY", src.edge(535))
+    src.write("RING_ERROR", 0xFFFF, src.edge(575))
+
     # Start once the links have written every ring slot. Each marker below numbers the link words
     # afresh, so the core then reads slots that only an earlier lap wrote, and these must not hold
     # whatever the memories held at power-up.
@@ -919,7 +956,15 @@ def link_phase_run():
         a += 45
     src.read("ALIGN_ERROR", src.edge(a))
     src.read("RING_ERROR", src.edge(a + 5))
-    src.end_edge = src.edge(a + 20)
+
+    # Drift the link 2.5 core cycles earlier and miss two edges. The late words stay within the tolerance,
+    # so only the silent count finds this stop.
+    src.link_drift(src.link_edge_of(a + 10), -80)
+    src.link_drift(src.link_edge_of(a + 270), 0)
+    src.link_stop(src.link_edge_of(a + 290), 2)
+    src.read("RING_ERROR", src.edge(a + 330))
+    src.read("READY", src.edge(a + 335))
+    src.end_edge = src.edge(a + 350)
     return src
 
 
@@ -1104,6 +1149,8 @@ def write_link(path, src, case):
             events.append((j, 1, level, "X %d %d %d" % (j, level, offset)))
         for j, periods in case.link_stops:
             events.append((j, 2, 0, "H %d %d" % (j, periods)))
+        for j, drift_ps in case.link_drifts:
+            events.append((j, 3, 0, "D %d %d" % (j, drift_ps)))
         for event in sorted(events):
             handle.write(event[3] + "\n")
 
