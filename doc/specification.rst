@@ -346,7 +346,9 @@ by up to one crossing.
 
 A station that is not enabled is empty: its hits are forced to empty at the road matcher's input. This holds after power-up,
 after a link or core reset, after the link stops, and after a station is unmasked, and it keeps unwritten or pre-reset ring
-slots out of every fit. The link-side conditions cross into ``clk_core`` through two-flop synchronizers, so the crossing at
+slots out of every fit, with one exception. The last two words that a link takes before its clock stops reach the ring
+only when the clock runs again, so the core can read those two slots, still holding the words of the previous lap,
+before the ring monitor finds the stop. The link-side conditions cross into ``clk_core`` through two-flop synchronizers, so the crossing at
 which a station becomes enabled can move by one.
 
 The ring monitor brings a free-running 9-bit Gray count of link words from the ungated ``clk_link`` into ``clk_core``. It
