@@ -600,6 +600,7 @@ class Model:
                         for j, level, offset in self.case.link_resets)
         self.link_levels = levels
         self.link_reset_asserts = set()
+        self.marker_flags = {}
         mask_changes = self.mask_link_view()
         mask_times = [c[0] for c in mask_changes]
         self.ring = [[[] for _ in range(RING_DEPTH)] for _ in range(16)]
@@ -644,6 +645,7 @@ class Model:
             for station in range(16):
                 valid, marker, data = self.case.link_words.get((j, station), (0, 0, None))
                 if marker:
+                    self.marker_flags[time] = self.link_time(j + 1)
                     if count[station] is None:
                         count[station] = 0
                         reference[station] = time - self.phase - 3 * j
@@ -731,16 +733,25 @@ class Model:
             base[index] = not aligned or crossing["event"] == "realign"
         self.enabled = []
         delay = 9 + 3 * self.sync_shift
-        # A link reset clears the link side at once, so only the status synchronizer delays its start.
-        reset_delay = 2 + self.sync_shift
+        # The link side's alignment flags change at once in a link reset and one link edge after the pins
+        # took a marker, and reach the core through the two-flop status synchronizer. Ring monitor faults
+        # keep the nine cycles that their dates assume.
+        status_delay = 2 + self.sync_shift
+
+        def seen(time):
+            if time in self.link_reset_asserts:
+                return time + status_delay
+            if time in self.marker_flags:
+                return self.marker_flags[time] + status_delay
+            return time + delay
+
         for station in range(16):
             bad = list(base)
             for index, crossing in enumerate(self.crossings):
                 if crossing["part"].mask >> station & 1:
                     bad[index] = True
             for kind, begin, end in self.conditions[station]:
-                first = begin + (reset_delay if begin in self.link_reset_asserts else delay)
-                for index in range(self.crossing_at(first), min(count, self.crossing_at(end + delay))):
+                for index in range(self.crossing_at(seen(begin)), min(count, self.crossing_at(seen(end)))):
                     bad[index] = True
             result = []
             last_bad = -10 ** 9

@@ -146,6 +146,27 @@ def test_cut_frame():
     check(sampled + 1 not in edges and sampled + 2 not in edges, "no frame starts at E + 1 or E + 2")
 
 
+def test_marker_enable():
+    print("station enable after a link reset: the marker's flag, two synchronizer flops, then W boundaries")
+    for phase_ps in (2000, 10000, 18000):
+        src = g.Source("marker_%d" % phase_ps, phase_ps=phase_ps, seed=1)
+        src.startup()
+        j = src.link_edge_of(100)
+        src.link_reset(j, 0, 3000)
+        src.link_reset(j + 2, 1, 3000)
+        src.marker(j + 5)
+        src.end_edge = src.edge(160)
+        model = m.Model(src.case(), 2)
+        model.run()
+        flag = model.link_time(j + 6)
+        start = model.crossing_at(flag + 2)
+        window = model.crossings[start]["part"].enable_window()
+        first = max(i for i in range(len(model.crossings)) if not model.enabled[0][i]) + 1
+        check(first == start + window,
+              "link phase %d ps: station 0 is enabled from crossing %d, W after the first boundary that sees "
+              "the flag (%d)" % (phase_ps, start + window, first))
+
+
 def test_must_fail():
     print("cases that must fail")
     src = g.Source("late_link", lag=5.5, seed=1)
@@ -253,6 +274,7 @@ def main():
     test_kept_word()
     test_station_fault()
     test_cut_frame()
+    test_marker_enable()
     test_must_fail()
     test_ring_monitor()
     if arguments.cases:
