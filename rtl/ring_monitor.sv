@@ -27,7 +27,6 @@ module ring_monitor
   logic [RING_ADDRESS_WIDTH-1:0] pointer_gray;
   logic [RING_ADDRESS_WIDTH-1:0] pointer_binary;
   logic [RING_ADDRESS_WIDTH-1:0] link_pointer;
-  logic [RING_ADDRESS_WIDTH-1:0] link_previous;
   logic [RING_ADDRESS_WIDTH-1:0] distance;
   logic [RING_ADDRESS_WIDTH-1:0] word_distance;
   logic [1:0]                    word_phase;
@@ -36,6 +35,7 @@ module ring_monitor
   logic [RING_ADDRESS_WIDTH-1:0] word_drift;
   logic                          word_near;
   logic signed [5:0]             drift;
+  logic                          stepping;
   logic                          fresh;
   logic                          moving;
   logic [2:0]                    quiet;
@@ -76,22 +76,23 @@ module ring_monitor
   // Measure the write-to-read distance
   assign distance = link_pointer - core_pointer;
 
-  // Register the count, its distance and the core phase of the sample
+  // Take the core phase of the previous cycle, in which the registered distance was sampled
+  assign word_phase = (core_phase == 2'd0) ? 2'(PHASES - 1) : core_phase - 1'b1;
+
+  // Register the count and its distance, and mark a count that moved by one
   // The count takes two more stages than the status bits, so a link reset, which clears the
   // Gray count in one step, is seen as lost alignment before the disturbed count reaches the check.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_pointer <= '0;
-      link_previous <= '0;
       word_distance <= '0;
-      word_phase <= '0;
+      stepping <= 1'b0;
       fresh <= 1'b0;
     end else begin
       link_pointer <= pointer_binary;
-      link_previous <= link_pointer;
       word_distance <= distance;
-      word_phase <= core_phase;
-      fresh <= link_pointer == link_previous + 1'b1;
+      stepping <= pointer_binary == link_pointer + 1'b1;
+      fresh <= stepping;
     end
   end
 
