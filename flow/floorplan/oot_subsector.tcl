@@ -3,8 +3,10 @@
 source $flow_dir/floorplan/stack.tcl
 
 # Size
+# The outline is the goal fixed at RTL freeze, so the die keeps it and the starting utilization follows the netlist.
 set target_utilization 0.52
 set core_margin 3.78
+set die_outline {1746.60 941.22}
 
 # Hit memories
 set memory_master RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -85,6 +85,14 @@ set die_width [expr {2 * $pair_margin + $pairs * $strap_pitch}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [snap [expr {$core_needed / $core_width}] $row_height]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Outline at %.0f%%: die %.2f x %.2f um" [expr {100 * $target_utilization}] $die_width $die_height]
+
+# Keep the outline fixed at RTL freeze
+if {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
 set placeable [expr {$core_width * $core_height - $blocked}]
 puts [format "Partition: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "Starting utilization %.1f%% of the core less memories and halos" [expr {100 * $start_area / $placeable}]]
