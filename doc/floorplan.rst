@@ -36,7 +36,9 @@ central band                                      474 um high
 The partition's shape is chosen so that four of them, stacked with their channels, fill the west side of a die of aspect
 1.4 that meets the bus-gap rule of the top exactly. The script searches the width at which the core reaches the area needed,
 then snaps it so that the TopMetal1 strap pairs, which the top repeats from its west channel, stand equally far from both
-edges.
+edges. Since RTL freeze the outline above is a goal, so the script prints the size that 52% would give and keeps the die at
+1746.60 x 941.22 um (``die_outline``). The starting utilization then follows the netlist. The build of commit a9beb79 (run
+79) starts at 502,569 um2 of cell area, 51.5%.
 
 The link pins of each station are on the west edge at the height of that station's half of the band, beside its receiver.
 The settings inputs, the candidate and status outputs, ``bc0``, ``clk_core`` and ``rst_core_n`` are on the east edge, where
