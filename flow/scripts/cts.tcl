@@ -85,6 +85,9 @@ clock_trees_fixed {
     repair_design -cap_margin $repair_cap_margin
 }
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization 80 -verbose
+if {[remove_rebuffer_chains $cts_setup_margin] > 0} {
+    repair_timing -setup -setup_margin $cts_setup_margin -max_utilization 80 -verbose
+}
 
 # Repair hold with the test controls free, so that the shift paths are repaired too, and with delay cells only
 unset_case_analysis [get_ports $scan_control_ports]

@@ -56,6 +56,9 @@ clock_trees_fixed {
     repair_design -cap_margin $repair_cap_margin
 }
 repair_timing -setup -setup_margin $grt_setup_margin -max_utilization 80 -verbose
+if {[remove_rebuffer_chains $grt_setup_margin] > 0} {
+    repair_timing -setup -setup_margin $grt_setup_margin -max_utilization 80 -verbose
+}
 unset_case_analysis [get_ports $scan_control_ports]
 if {$hold_at_branches} {
     mend_hold_at_branches grt $hold_margin $branch_setup_floor 3

@@ -1246,3 +1246,36 @@ proc remove_hold_cells_on_setup_paths {margin} {
     puts "Delay cells taken off paths under $margin ns of setup: [llength $names]"
     return [llength $names]
 }
+
+# Take chains of three or more rebuffer cells off the paths within the margin of setup
+# repair_timing can string buffer after buffer on a side path and then fail on that path. Removing the chains and
+# repairing again gives the repair a fresh start there.
+proc remove_rebuffer_chains {margin} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $margin -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set run {}
+        foreach pin_name [concat [path_data_pins $path] {{}}] {
+            set name ""
+            if {[regsub {/[^/]+$} $pin_name {} cell] && [string match rebuffer* $cell]} {
+                set name $cell
+            }
+            if {$name ne ""} {
+                if {[lindex $run end] ne $name} {
+                    lappend run $name
+                }
+            } else {
+                if {[llength $run] >= 3} {
+                    lappend names {*}$run
+                }
+                set run {}
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    puts "Rebuffer cells in chains of three or more taken off paths under $margin ns of setup: [llength $names]"
+    return [llength $names]
+}
