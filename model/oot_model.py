@@ -688,7 +688,9 @@ class Model:
         # last edge, or earlier when the words already run late, since the late word is then missed first.
         # A condition dated two cycles after the last edge disables the same crossings as that fault. A gap
         # that leaves the words five cycles late is found in the same way. A drift moves them gradually, so
-        # it passes the open band between four and five cycles first, where the case is refused.
+        # it passes the open band between four and five cycles first, where the case is refused. A burst of
+        # short link cycles moves them five or more cycles early at once, and the monitor sees the new count
+        # four cycles after that word, so the fault is dated four cycles ahead of it.
         previous_offset = offset - (time - previous_time - 3)
         for station in range(16):
             if count[station] is None or reference[station] is None or state["ring_fault"][station] is not None:
@@ -698,6 +700,8 @@ class Model:
                                                            move >= MONITOR_TOLERANCE + 1):
                 late = previous_offset - reference[station]
                 state["ring_fault"][station] = previous_time + 2 - max(0.0, late - 1)
+            elif move <= -(MONITOR_TOLERANCE + 1):
+                state["ring_fault"][station] = time - 4
             elif abs(move) > MONITOR_TOLERANCE:
                 raise CaseError("station %d: link moved by %.2f core cycles at %.1f, where the ring monitor's "
                                 "verdict is open" % (station, move, time))

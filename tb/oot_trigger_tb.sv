@@ -200,6 +200,7 @@ module oot_trigger_tb;
 
   // Link clock, with its own phase, its drifts and its programmed stops
   // A drift lengthens every link cycle after its edge, so the phase against clk_core moves by that much a cycle.
+  // The change is split between the two halves, so a cycle can be shortened to a burst well below a core cycle.
   initial begin
     int stop_index;
     int drift_index;
@@ -217,9 +218,9 @@ module oot_trigger_tb;
         $display("bench: clk_link drifts by %0d ps a cycle from edge %0d", drift_ps[drift_index], link_edge);
         drift_index++;
       end
-      #(3.0 * half_ns);
+      #(3.0 * half_ns + drift_ns / 2.0);
       clk_link = 1'b0;
-      #(3.0 * half_ns + drift_ns);
+      #(3.0 * half_ns + drift_ns / 2.0);
       if (stop_index < stop_edge.size() && stop_edge[stop_index] == link_edge) begin
         $display("bench: clk_link stopped after edge %0d for %0d periods", link_edge, stop_periods[stop_index]);
         #(6.0 * half_ns * stop_periods[stop_index]);

@@ -964,7 +964,30 @@ def link_phase_run():
     src.link_stop(src.link_edge_of(a + 290), 2)
     src.read("RING_ERROR", src.edge(a + 330))
     src.read("READY", src.edge(a + 335))
-    src.end_edge = src.edge(a + 350)
+
+    # Lengthen one link cycle to put the link edges a quarter cycle after the core edges
+    j = src.link_edge_of(a + 338)
+    src.link_drift(j, int(round((0.25 - src.link_time(j) % 1) % 1 * m.CORE_PERIOD_PS)))
+    src.link_drift(j + 1, 0)
+
+    # Reset the links, which clears the fault, and see every station ready again
+    j = src.link_edge_of(a + 340)
+    src.link_reset(j, 0, 6000)
+    src.link_reset(j + 2, 1, 9000)
+    src.marker(j + 5)
+    src.write("RING_ERROR", 0xFFFF, src.edge(a + 360))
+    src.read("READY", src.edge(a + 385))
+    src.read("RING_ERROR", src.edge(a + 390))
+
+    # Run eight link cycles of 498 ps from a quarter cycle after a core edge. The count moves by eight words between
+    # two core edges and the words land 23.5 core cycles early, a move of almost eight crossings, which the
+    # position alone would take as 0.5 cycle late. It is a ring fault.
+    j = src.link_edge_of(a + 400)
+    src.link_drift(j, -24450)
+    src.link_drift(j + 8, 0)
+    src.read("RING_ERROR", src.edge(a + 420))
+    src.read("READY", src.edge(a + 425))
+    src.end_edge = src.edge(a + 440)
     return src
 
 

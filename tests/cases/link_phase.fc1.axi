@@ -27,3 +27,8 @@ R 2802 048 00000000 ffffffff 0
 R 2822 04c 00000000 ffffffff 0
 R 3792 04c 0000ffff ffffffff 0
 R 3812 054 00000000 ffffffff 0
+W 3882 04c 0000ffff f 0
+R 3958 054 0000ffff ffffffff 0
+R 3978 04c 00000000 ffffffff 0
+R 4062 04c 0000ffff ffffffff 0
+R 4082 054 00000000 ffffffff 0

@@ -245,6 +245,16 @@ def test_ring_monitor():
     check(isinstance(ring_faults(link_source("open", drift=75)), str),
           "a drift that ends between 4 and 5 core cycles is refused, since the monitor's verdict is open")
 
+    # Run eight link cycles of 498 ps, which land the words 23.5 core cycles early
+    burst = link_source("burst")
+    burst.link_drift(burst.link_edge_of(100), -24450)
+    burst.link_drift(burst.link_edge_of(108), 0)
+    faults = ring_faults(burst)
+    second = burst.link_time(burst.link_edge_of(102))
+    check(isinstance(faults, list) and len(faults) == 16 and all(abs(t - second + 4) < 1e-6 for _, t in faults),
+          "a burst of eight short link cycles is a fault on every station, dated four cycles before the first "
+          "word five cycles early (%s)" % (faults if isinstance(faults, str) else len(faults)))
+
 
 def test_cases():
     print("committed cases against a fresh run of the generator")
