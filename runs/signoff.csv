@@ -1,18 +1,18 @@
 name,figure,value
 oot_subsector,bench_cycles_per_crossing,3
-oot_subsector,cell_area_um2,581033
+oot_subsector,cell_area_um2,572955
 oot_subsector,core_area_um2,1.62322e+06
 oot_subsector,die_area_um2,1.64393e+06
-oot_subsector,excepted_endpoints,4670
+oot_subsector,excepted_endpoints,4742
 oot_subsector,exceptions,14
-oot_subsector,hold_slack_ns,0.043061
+oot_subsector,hold_slack_ns,0.045172
 oot_subsector,max_delays_ns,48.3167
 oot_subsector,period_ns,8.3167
-oot_subsector,power_mw,54.9254
-oot_subsector,setup_slack_ns,0.150107
-oot_subsector,synth_cells,34089
-oot_subsector,timed_endpoints,14403
-oot_subsector,wire_length_um,2.88765e+06
+oot_subsector,power_mw,55.0399
+oot_subsector,setup_slack_ns,0.196009
+oot_subsector,synth_cells,34334
+oot_subsector,timed_endpoints,14599
+oot_subsector,wire_length_um,2.7533e+06
 oot_trigger,bench_cycles_per_crossing,3
 oot_trigger,cell_area_um2,347550
 oot_trigger,core_area_um2,1.08933e+07
