@@ -8,41 +8,40 @@ four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 sing
 
 ![Routed top level of run 71: four partitions on the west, the PLL keep-out in the south-east](runs/run71_oot_trigger_final.png)
 
-**Status: both levels pass sign-off on run 71, a clean build of commit 3e8996b with the locked port diodes, and the
-whole-GDS antenna check passes on it at both levels.** Run 71 is `make -k -j4 signoff` in a fresh clone of commit
-3e8996b (`runs/release_signoff.rst`, `runs/port_diodes_locked.rst`). It rebuilt both levels from synthesis to GDS. The
-make's own partition sign-off failed only `rebuilt`, since that clone still held run 67's views, and so the top's did
-not start behind it; `signoff run` then ran on the same build folder from a clone pulled to the commits that add run
-71's views (no stage input changed):
+**Status: the RTL of commit 8b079f1 mends four faults of the block signed off on run 71, and run 80 lays both levels
+out again from a clean checkout. The partition passes sign-off on it; the top's layout and sign-off are running.**
+The four mends (`runs/fault_fixes_layout.rst`), each with a testbench case that fails on the RTL of commit 56c5164:
 
-- partition: SIGNOFF PASS with `--release` at commits 3242184 and 8d8e0e3, 31 checks (setup +0.150 ns, hold +0.043 ns,
-  clock slew 102.9 ps at typical, 54.9 mW), DRC and LVS clean;
-- top: SIGNOFF PASS with `--release` at commit 3eb4a5a, which records its figures, 32 checks (setup +0.436 ns, hold
-  +0.050 ns, 246.0 mW with its partitions), DRC and LVS clean, no open net; before it, SIGNOFF PASS with `--record`
-  at 8d8e0e3 (`runs/release_signoff.rst`).
+- a `bc0` whose registered cycle is a phase 0 no longer holds the frame in flight for four cycles and drops the next;
+- the frame's station fault bit is kept with each crossing-buffer slot, from the enables and mask of the two core
+  crossings that processed it, so a ready frame without it holds every track that the links delivered;
+- the ring monitor judges each link word's position in core cycles, so a drift of less than one crossing or one
+  missed link edge is no fault, and a count that stays still for eight core cycles finds a stopped link;
+- a control reset during a status clear no longer leaves part of the clear done, since the clear's control-domain
+  registers are cleared synchronously.
 
-The same build passed the whole-GDS antenna check at both levels (0 markers), the four-state power-up check, the scan
-simulation through both final netlists, the cell-list check at every stage, flat timing against the top's registers in
-every mode and corner (hold +0.100 ns at slow, +0.041 ns at fast), and the endpoint rule and the setup WNS target of
-the RC correlation at both levels (gaps 129 and 22 ps). Its LEF, Liberty and hand-off constraints are committed in
-`views/` and held to the built ones by sign-off. `make signoff` still ends in failure, because these own checks miss
-(`signoff/pending`):
+Run 79 is `make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6` in a fresh clone of commit a9beb79, which also
+keeps the partition at its frozen outline. Its partition stopped at global route at -0.496 ns, on paths that carried
+chains of rebuffer cells. Run 80 is the same make on the same build folder at commit 7dc10ad, whose clock tree and
+global route stages take such chains off and repair again; it reused run 79's synthesis and placement.
 
-- Flat timing against the mean of all registers, the partitions' included, misses hold at fast by 0.007 ns at the scan
-  data input of `u_link_reset.u_release.first_stage`. Against the top's registers, which sign-off and the hand-off
-  constraints count from, flat timing passes.
-- Capacitance estimates within 10% of extraction on 52.1% (partition) and 50.7% (top) of the nets over 100 um, against
-  90%. A density-aware fit reached 68.3% (`runs/rc_density_fit.rst`).
+- partition: SIGNOFF PASS with `--record` at commit f703b16, 30 checks (setup +0.196 ns, hold +0.045 ns, 55.04 mW,
+  die 1,746.60 x 941.22 um), DRC and LVS clean, gate-level simulation of every bench run on both netlists;
+- top: in progress on run 80.
 
-Run 71 fixed what stopped run 69 (`runs/port_diodes_locked.rst`): five top outputs whose pins stood over a TopMetal1
-strap's via stack were left open by the ECO's reroute. The top's north pins now keep off the strap pairs, and every
-detailed route checks that each port net reaches its pin and routes it again if not. The ECO's clock leaf split took
-the partition's worst clock pin from 168.07 to 102.9 ps at typical. The top's detailed route took 2,403 s (run 69:
-7,679 s with a 58-minute stall).
+Earlier, run 71 (commit 3e8996b) passed sign-off at both levels with `--release` on the RTL before these mends
+(`runs/release_signoff.rst`).
 
-**RTL freeze.** The RTL is frozen as of commit aa3f604, the last commit that changed `rtl/`; no report since has called
-for an RTL change. The outline it gives, a goal from here on, is in `doc/specification.rst` (Physical design, Outline):
-die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
+`make signoff` also runs the own checks. On run 71 two of them missed (`signoff/pending`): flat timing against the
+mean of all registers (hold at fast by 0.007 ns) and the capacitance correlation (52.1% and 50.7% of the nets within
+10%, against 90%).
+
+The ring monitor's stop finding leaves one known gap: the last two words that a link takes before its clock stops
+reach the ring only when the clock runs again, so the core can read those two slots, holding the previous lap's
+words, before the monitor finds the stop (*Saola-OOT specification*, Start and stop).
+
+**RTL.** The RTL changed last at commit 8b079f1. The outline stays the goal of *Saola-OOT specification* (Physical
+design, Outline): die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 
 ## Targets and measured results
 
@@ -52,12 +51,12 @@ die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 um.
 | hit-memory read to buffer write | at most 16 core cycles | 16 (merge write), 12 (new slot) | `tests/xcheck/run.sh`, commit 94cddef |
 | size, partition | about 17,000 cells | 24,851 logic cells (`FIT_CANDIDATES` 1) | `runs/fit_candidates.rst` |
 | size, top | about 13,000 cells | 14,145 logic cells | `runs/fit_candidates.rst` |
-| partition starting utilization | 52% | 52.0% (the tools' figure 71.4% after routing) | floorplan and sign-off, runs 25 and 29 |
+| partition starting utilization | 52% | 51.5% at the frozen outline (502,569 um2 of cells at the start); 52.0% on the frozen RTL | floorplan log, run 79; runs 25 and 29 |
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.150 ns, top +0.436 ns (sign-off); flat +0.150 ns | run 71 |
-| hold at slow and fast | WNS >= 0 | partition +0.043 ns, top +0.050 ns (sign-off); flat +0.041 ns against the top's registers, -0.007 ns against all registers | run 71 (`runs/release_signoff.rst`) |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.196 ns (sign-off, run 80); run 71: partition +0.150 ns, top +0.436 ns, flat +0.150 ns | runs 80 and 71 |
+| hold at slow and fast | WNS >= 0 | partition +0.045 ns (sign-off, run 80); run 71: partition +0.043 ns, top +0.050 ns, flat +0.041 ns against the top's registers, -0.007 ns against all registers | runs 80 and 71 (`runs/release_signoff.rst`) |
 | clock slew | at most 150 ps | partition 102.9 ps; top passes sign-off's clocks check | run 71 |
 | static IR drop | 1.5% a level | partition 0.034%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 71 |
 | DRC and LVS | clean, no waiver | clean at both levels | run 71 |
