@@ -25,8 +25,9 @@ keeps the partition at its frozen outline. Its partition stopped at global route
 chains of rebuffer cells. Run 80 is the same make on the same build folder at commit 7dc10ad, whose clock tree and
 global route stages take such chains off and repair again; it reused run 79's synthesis and placement.
 
-- partition: SIGNOFF PASS with `--record` at commit f703b16, 30 checks (setup +0.196 ns, hold +0.045 ns, 55.04 mW,
-  die 1,746.60 x 941.22 um), DRC and LVS clean, gate-level simulation of every bench run on both netlists;
+- partition: SIGNOFF PASS with `--record` at commit f703b16 (30 checks), then with `--release` at commit b552560,
+  which records its figures (31 checks): setup +0.196 ns, hold +0.045 ns, clock slew 70.4 ps at typical, 55.04 mW,
+  die 1,746.60 x 941.22 um, DRC and LVS clean, every bench run passing on both netlists;
 - top: in progress on run 80.
 
 Earlier, run 71 (commit 3e8996b) passed sign-off at both levels with `--release` on the RTL before these mends
@@ -57,7 +58,7 @@ design, Outline): die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
 | setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.196 ns (sign-off, run 80); run 71: partition +0.150 ns, top +0.436 ns, flat +0.150 ns | runs 80 and 71 |
 | hold at slow and fast | WNS >= 0 | partition +0.045 ns (sign-off, run 80); run 71: partition +0.043 ns, top +0.050 ns, flat +0.041 ns against the top's registers, -0.007 ns against all registers | runs 80 and 71 (`runs/release_signoff.rst`) |
-| clock slew | at most 150 ps | partition 102.9 ps; top passes sign-off's clocks check | run 71 |
+| clock slew | at most 150 ps | partition 70.4 ps at typical (run 80); run 71: partition 102.9 ps, top passes sign-off's clocks check | runs 80 and 71 |
 | static IR drop | 1.5% a level | partition 0.034%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 71 |
 | DRC and LVS | clean, no waiver | clean at both levels | run 71 |
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 52.1%, top 50.7% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 71, `runs/rc_density_fit.rst` |
