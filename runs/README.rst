@@ -876,3 +876,43 @@ fill.
      - 538,842
      - commit 6ed5a1b's ring monitor, which sums the drift on a few bits (26,712 logic cells) with the same judgement,
        through placement
+   * - 78
+     - both
+     - partition sign-off; top global route (stopped)
+     - partition +0.185
+     - 0
+     - partition +0.128 / +0.048
+     - 0
+     - \-
+     - partition 580,980
+     - ``make -k -j4 signoff`` in a fresh clone of commit f2180b5. The partition, sized at 52% starting utilization,
+       came out 1,784.40 x 929.88 um, and its sign-off failed ``goals`` (die area 1.6593e6 against at most 1.644e6
+       um2). The top, 2,850 x 3,990 um on that partition, stopped in antenna repair with ``GRT-0232``
+       (``fault_fixes_layout.rst``)
+   * - 79
+     - partition
+     - global route (stopped)
+     - -0.496
+     - not read
+     - not read
+     - 0
+     - \-
+     - not read
+     - ``make -k -j4 signoff`` in a fresh clone of commit a9beb79 (monitor with 18 fewer flip-flops a station, die
+       kept at the frozen outline, 51.5% starting utilization). Placement -0.490 ns, tree -0.317 ns, global route
+       stopped on ``FLW-0050``; the worst paths, ``ready_previous[1]`` to the road matcher's ``seed_time``, carried
+       a chain of six rebuffer cells
+   * - 80
+     - both
+     - sign-off
+     - partition +0.196; top see ``fault_fixes_layout.rst``
+     - 0
+     - partition +0.078 / +0.045; top +0.209 / +0.051 (finish)
+     - 0
+     - 0
+     - partition 572,955; top 374,485
+     - the same make on run 79's build folder at commit 7dc10ad, which takes chains of three or more rebuffer cells
+       off the failing paths after the tree's and global route's setup repair (22 cells at the partition's tree:
+       -0.287 to +0.198 ns). Partition SIGNOFF PASS with ``--record`` at f703b16 and with ``--release`` at b552560
+       (31 checks, clock slew 70.4 ps at typical, 55.04 mW); top global route +0.889 ns, one ECO round
+       (``run80_oot_trigger_final.png``)

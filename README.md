@@ -6,7 +6,7 @@ back under three velocity hypotheses, fits time against radius, votes, cancels g
 crossing and sends a 66-bit frame at a fixed latency. It is built as four hardened subsector partitions (`oot_subsector`,
 four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 single-port SRAM).
 
-![Routed top level of run 71: four partitions on the west, the PLL keep-out in the south-east](runs/run71_oot_trigger_final.png)
+![Routed top level of run 80: four partitions on the west, the PLL keep-out in the south-east](runs/run80_oot_trigger_final.png)
 
 **Status: the RTL of commit 8b079f1 mends four faults of the block signed off on run 71, and run 80 lays both levels
 out again from a clean checkout. The partition passes sign-off on it; the top's layout and sign-off are running.**
