@@ -4,13 +4,13 @@ Saola-OOT integration notes
 ``oot_trigger`` is delivered as a hard block of 2,790 by 3,906 um with its four ``oot_subsector`` partitions and its
 SRAMs inside. The ports and registers are specified in *Saola-OOT interface*, and the timing budgets in *Saola-OOT
 constraints*. Run numbers are those of the run table in ``runs/README.rst``. The layout that passed sign-off at both
-levels is run 71, a clean build of commit 3e8996b, and its hand-off views are committed in ``views/``.
+levels is run 80, a clean build of commit 7dc10ad, and its hand-off views are committed in ``views/``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels to GDS if needed, writes the timing views and hand-off constraints and collects
-the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 71 are committed in ``views/``, and
+the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 80 are committed in ``views/``, and
 sign-off fails if the built ones differ from them. The GDS, netlists and SPEF are too large to commit and are rebuilt
 by ``make handoff``.
 
@@ -71,17 +71,17 @@ of 0.5 ns, and every signal that leaves its domain passes a synchronizer or a hi
 The timing models count the block's clock insertion into their arcs, because the source latency is set to zero when
 they are written. The header of each hand-off constraint file names, for each clock, the top register from which the
 port budgets count at that corner (see Port timing), and gives its early and late arrival under the 5% derate. The
-committed files, written from run 71, give these arrivals in ns:
+committed files, written from run 80, give these arrivals in ns:
 
 ==========  ==================  ==================  ==================
 clock       slow                typical             fast
 ==========  ==================  ==================  ==================
-clk_core    3.9462 to 4.3616    2.4632 to 2.7225    1.6630 to 1.8380
-clk_ctrl    3.7751 to 4.1724    2.3707 to 2.6202    1.6166 to 1.7868
-clk_link    3.4661 to 3.8309    2.1800 to 2.4095    1.5096 to 1.6685
+clk_core    3.9597 to 4.3766    2.4604 to 2.7194    1.6555 to 1.8298
+clk_ctrl    3.8320 to 4.2354    2.4103 to 2.6641    1.6468 to 1.8202
+clk_link    3.3863 to 3.7427    2.1276 to 2.3516    1.4697 to 1.6243
 ==========  ==================  ==================  ==================
 
-The middle of each range is the arrival without the derate (4.154 ns for ``clk_core`` at slow on run 71). Balance the
+The middle of each range is the arrival without the derate (4.168 ns for ``clk_core`` at slow on run 80). Balance the
 chip's clock tree to the block with the figures of the hand-off constraints that you integrate. The ``clk_link``
 reference is one of the top's two link reset registers, and the partitions' link registers are clocked earlier (see
 Port timing).
