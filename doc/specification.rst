@@ -406,8 +406,8 @@ planned size: sign-off's size check passes a synthesis of at most 1.5 times its 
 Outline
 ~~~~~~~
 
-With the RTL frozen (the RTL of commit aa3f604, unchanged since), the floorplan scripts give this outline. It is a goal:
-a later build must not exceed it.
+At RTL freeze (the RTL of commit aa3f604) the floorplan scripts gave this outline. It is a goal: a later build must not
+exceed it, and the partition's floorplan keeps it whatever the netlist.
 
 ================================  ====================================
 quantity                          value
