@@ -117,3 +117,68 @@ at 22:01 UTC.
      - 1,784.40 x 929.88
      - -0.131
      - die area over its goal
+   * - 8b079f1 (runs 79 and 80)
+     - 26,115
+     - 502,569
+     - 1,746.60 x 941.22
+     - -0.490
+     - signed off (run 80)
+
+Run 79's partition placed at -0.490 ns and stopped at global route on ``FLW-0050`` at -0.496 ns. Its worst paths, from
+``ready_previous[1]`` into the road matcher's ``seed_time`` registers, carried a chain of six ``rebuffer`` buf_2 cells
+(about 0.66 ns) on a side net, the pattern that ``repair_timing`` leaves when it strings buffers on a side path and
+then fails on it. Commit 7dc10ad removes chains of three or more such cells from the paths within the stage's setup
+margin after the clock tree's and global route's setup repair, then repairs again. Run 80 is the same make on run
+79's build folder at that commit, so synthesis and placement were kept and the stages from the clock tree on ran
+again:
+
+.. code-block:: text
+
+   oot_subsector cts: final | ... | -0.287 | ... | u_road_matcher.seed_time[76]/D
+   Rebuffer cells in chains of three or more taken off paths under 0.2 ns of setup: 22
+   oot_subsector cts: final | ... |  0.198 | ... | u_road_matcher.seed_time[153]/D
+   slow: setup WNS 0.185 ns, TNS 0.000 ns, hold WNS 0.098 ns    (clock tree stage)
+   slow: setup WNS 0.154 ns, TNS 0.000 ns, hold WNS 0.113 ns    (global route)
+   slow: setup WNS 0.145 ns, TNS 0.000 ns, hold WNS 0.078 ns    (finish, no ECO round)
+
+The top took no chain off (none on its failing paths), placed at -0.675 ns, left the tree at +0.597 ns and global
+route at +0.889 ns, and finished at +0.777 ns after one ECO round (hold +0.209 ns at slow, +0.051 ns at fast). Its
+detailed route took 1,969 s.
+
+Sign-off of run 80
+------------------
+
+The make was stopped once the top's ECO stage had started, so that its partition sign-off would not run into the
+folder of the one below. The rest of the build (top finish, views, hand-off constraints) and the own checks ran from
+the same clone, and ``signoff run`` from a second clone pulled to the commits that add run 80's views.
+
+.. code-block:: text
+
+   partition, commit f703b16, --record:  SIGNOFF PASS oot_subsector: 30 passed
+   partition, commit b552560, --release: SIGNOFF PASS oot_subsector: 31 passed; not applicable: frozen, levels, faults
+     figures: setup_slack_ns=0.196009 hold_slack_ns=0.045172 power_mw=55.04 clock_slew_ps=70.356
+              die_area_um2=1643934.852 cell_area_um2=572954.86 ir_drop_pct=0.0487 drc_violations=0
+
+Own checks on the same build:
+
+==========================================  ===============================================================
+check                                       result
+==========================================  ===============================================================
+scan shift and capture, both final netlists SCAN PASS twice
+four-state power-up                         XCHECK PASS
+floorplan checks of both placed levels      PASSED, and both bad cases fail as they must
+cell lists at every stage                   every cell in its role's list, both levels
+whole-GDS antenna, partition                ANTENNA PASS, 0 markers
+whole-GDS antenna, top                      ANTENNA FAIL, 6 gate shapes at ratio 202.5 against 200
+flat timing against the top's registers     PASS: setup +0.196 ns, hold +0.078 ns slow, +0.045 ns fast
+flat timing against all registers           FAIL: hold -0.424 ns slow, -0.194 ns fast, at the frame outputs
+RC correlation, setup WNS gap               109 ps (partition), 18 ps (top), at most 150 ps: met
+RC correlation, capacitance within 10%      50.9% and 50.0% of nets over 100 um, against 90%: missed
+RC correlation, endpoint rule               no escape at either level: met
+==========================================  ===============================================================
+
+The six gate shapes over the antenna limit are the input of one ``sg13g2_buf_8`` (``load_slew9499``) beside
+``u_subsector_2``'s east edge, on net ``net7244``, which ``place7244`` drives 750 um down the channel to the
+partition's ``cfg_delay[20]`` pin. The ratio is 1.3% over the kit's 200. Flat timing against the mean of all registers
+misses by more than on run 71 (0.007 ns at fast), because that mean now lies at a partition register that the top's
+tree clocks well before its own. Both are listed in ``signoff/pending``.
