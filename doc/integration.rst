@@ -138,9 +138,9 @@ ports                                           clock         functional        
 The top's tree balances its own registers to each partition's latest register, so the partitions' registers are
 clocked earlier than the top's on average, and a flat reading of the budgets over every register moves the reference
 earlier. The block meets setup and hold against the top's registers, as sign-off and the hand-off constraints count
-them, in every mode and corner (run 71). Against the mean of all registers it meets hold at slow and misses it at fast
-by 0.007 ns, at the scan data input of the top register ``u_link_reset.u_release.first_stage`` (run 71). If your
-budgets count from such a mean, give the ``scan_in`` inputs that much more hold at the pins.
+them, in every mode and corner (run 80). Against the mean of all registers, which lies at a partition register, it
+misses hold by 0.424 ns at slow and 0.194 ns at fast at the frame outputs (``frame_start``, ``frame_data``, run 80). If
+your budgets count from such a mean, give those outputs that much more hold at the capture register.
 
 Frame at the east edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +150,7 @@ its capture register, setup included, must fit in 3.7 ns, counted from the ``clk
 (mean arrival). A frame is launched every three core cycles and held for those three cycles, and ``frame_start`` is high
 in its first cycle. A ``bc0`` that restarts the phase count cuts the frame in flight to one or two cycles. The frame of crossing ``X`` starts at edge ``E + 4 + 3 (X + FRAME_LATENCY)``, where ``E`` is the
 edge at which the aligning ``bc0`` was sampled. Both outputs are low during a core reset. Sign-off timed these outputs
-against the budget at every corner and passed (run 71).
+against the budget at every corner and passed (run 80).
 
 Power
 -----
@@ -161,10 +161,10 @@ nothing on TopMetal2, so you connect the straps from a TopMetal2 grid of the chi
 
 The static IR-drop limit of 3% per rail is shared between the two levels of the block, 1.5% each, because their drops
 add. Sign-off measures a level with ideal supplies on its TopMetal1 pin shapes, as run 28 notes for the partition, which
-has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 71, the top with each partition at
+has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 80, the top with each partition at
 its own run's power, which makes the top's figure an estimate. The whole 3% is thus spent inside the block. The chip
 must deliver the nominal supply at the TopMetal1 pins, and any drop in its own grid above them comes on top of the
-block's and is the chip's to budget. The block draws 246.0 mW with its partitions in sign-off's power check (run 71),
+block's and is the chip's to budget. The block draws 248.7 mW with its partitions in sign-off's power check (run 80),
 an estimate on the same terms.
 
 Keep-out and floorplan
@@ -185,7 +185,8 @@ area and metal area inside the block, but no diffusion, because a driver or port
 a higher metal only. Your checker will then protect your long wires on the block's pins, as the top's did on the
 partitions' pins (runs 66 and 67). Put such diodes near the pin, joined by the chip's low metal.
 
-On run 71 the project's check of the whole GDS passes at both levels, with no marker.
+On run 80 the project's check of the whole GDS passes the partition with no marker and fails the top on the input of
+one buffer beside ``u_subsector_2``'s east edge (ratio 202.5 against 200, ``signoff/pending``).
 
 OpenROAD's checker leaves out ``ANTENNAPARTIALMETALAREA``, and the kit's own deck counts a diode that only a higher
 metal joins, so neither judges a net across the block's edge reliably. ``tests/antenna/run.sh GDS TOP_CELL`` derives at
