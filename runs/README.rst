@@ -905,14 +905,16 @@ fill.
    * - 80
      - both
      - sign-off
-     - partition +0.196; top see ``fault_fixes_layout.rst``
+     - partition +0.196; top +0.777
      - 0
-     - partition +0.078 / +0.045; top +0.209 / +0.051 (finish)
+     - partition +0.078 / +0.045; top +0.209 / +0.051
      - 0
      - 0
      - partition 572,955; top 374,485
      - the same make on run 79's build folder at commit 7dc10ad, which takes chains of three or more rebuffer cells
        off the failing paths after the tree's and global route's setup repair (22 cells at the partition's tree:
        -0.287 to +0.198 ns). Partition SIGNOFF PASS with ``--record`` at f703b16 and with ``--release`` at b552560
-       (31 checks, clock slew 70.4 ps at typical, 55.04 mW); top global route +0.889 ns, one ECO round
-       (``run80_oot_trigger_final.png``)
+       (31 checks, clock slew 70.4 ps at typical, 55.04 mW); top global route +0.889 ns, one ECO round, SIGNOFF
+       PASS with ``--record`` at 478879b (31 checks, 248.67 mW); own checks pass but the top's whole-GDS antenna (6
+       gate shapes at 202.5), flat timing against all registers (-0.424 ns) and the capacitance correlation
+       (``fault_fixes_layout.rst``, ``run80_oot_trigger_final.png``)

@@ -149,7 +149,7 @@ Sign-off of run 80
 ------------------
 
 The make was stopped once the top's ECO stage had started, so that its partition sign-off would not run into the
-folder of the one below. The rest of the build (top finish, views, hand-off constraints) and the own checks ran from
+folder of the partition's ``--release`` run below. The ECO stage ran again from the routed top in the resumed make. The rest of the build (top finish, views, hand-off constraints) and the own checks ran from
 the same clone, and ``signoff run`` from a second clone pulled to the commits that add run 80's views.
 
 .. code-block:: text
@@ -158,6 +158,16 @@ the same clone, and ``signoff run`` from a second clone pulled to the commits th
    partition, commit b552560, --release: SIGNOFF PASS oot_subsector: 31 passed; not applicable: frozen, levels, faults
      figures: setup_slack_ns=0.196009 hold_slack_ns=0.045172 power_mw=55.04 clock_slew_ps=70.356
               die_area_um2=1643934.852 cell_area_um2=572954.86 ir_drop_pct=0.0487 drc_violations=0
+   top, commit 478879b, --record, 00:24 to 01:06 UTC at 10 cores:
+     PASS  rebuilt      10 of 10 items passed, 2 s
+     PASS  slack        39 of 39 items passed, 130 s
+     PASS  clocks       22 of 22 items passed, 253 s
+     PASS  lvs          11 of 11 items passed, 865 s
+     PASS  drc          3 of 3 items passed, 2033 s
+     PASS  goals        2 of 2 items passed, 0 s
+     figures: die_area_um2=1.0898e+07 cell_area_um2=3.7448e+05 power_mw=248.67 setup_slack_ns=0.77675
+              hold_slack_ns=0.050792 timed_endpoints=15623
+     SIGNOFF PASS oot_trigger: 31 passed; not applicable: frozen, faults, record
 
 Own checks on the same build:
 
@@ -182,3 +192,5 @@ The six gate shapes over the antenna limit are the input of one ``sg13g2_buf_8``
 partition's ``cfg_delay[20]`` pin. The ratio is 1.3% over the kit's 200. Flat timing against the mean of all registers
 misses by more than on run 71 (0.007 ns at fast), because that mean now lies at a partition register that the top's
 tree clocks well before its own. Both are listed in ``signoff/pending``.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on commit f703b16, 11 steps.
