@@ -6,8 +6,11 @@ generates from the installed PDK and from one set of stage scripts that serve bo
 stage scripts and their margins over for the chip's next block. The fixes this block needed are in the scripts, and
 their figures come from the runs that made them. Run numbers are those of the run table in ``runs/README.rst``.
 
-The layouts that passed sign-off at both levels are run 71, a clean build of commit 3e8996b with the generic scripts
-described here, each level estimating with its own fitted RC (run 67, commit 8959901, before it). Before the port diodes at the outputs, the antenna
+The layouts that passed sign-off at both levels are run 80 (commit 7dc10ad, from run 79's clean placement) with the
+generic scripts described here, each level estimating with its own fitted RC, and before it run 71 (commit 3e8996b) and
+run 67 (commit 8959901). After the setup repair of the clock tree and global route stages, ``remove_rebuffer_chains``
+takes chains of three or more ``rebuffer`` cells off the paths within the stage's margin and the repair runs again;
+on run 80's partition that took the tree stage from -0.287 to +0.198 ns. Before the port diodes at the outputs, the antenna
 margin and the partitions' clock pin balance went in, the same scripts rebuilt run 66's databases and netlists of
 both levels byte for byte (``runs/generic_scripts.rst``).
 
