@@ -915,6 +915,6 @@ fill.
        off the failing paths after the tree's and global route's setup repair (22 cells at the partition's tree:
        -0.287 to +0.198 ns). Partition SIGNOFF PASS with ``--record`` at f703b16 and with ``--release`` at b552560
        (31 checks, clock slew 70.4 ps at typical, 55.04 mW); top global route +0.889 ns, one ECO round, SIGNOFF
-       PASS with ``--record`` at 478879b (31 checks, 248.67 mW); own checks pass but the top's whole-GDS antenna (6
+       PASS with ``--record`` at 478879b (31 checks, 248.67 mW) and with ``--release`` at c28dc20 (32 checks); own checks pass but the top's whole-GDS antenna (6
        gate shapes at 202.5), flat timing against all registers (-0.424 ns) and the capacitance correlation
        (``fault_fixes_layout.rst``, ``run80_oot_trigger_final.png``)

@@ -168,6 +168,10 @@ the same clone, and ``signoff run`` from a second clone pulled to the commits th
      figures: die_area_um2=1.0898e+07 cell_area_um2=3.7448e+05 power_mw=248.67 setup_slack_ns=0.77675
               hold_slack_ns=0.050792 timed_endpoints=15623
      SIGNOFF PASS oot_trigger: 31 passed; not applicable: frozen, faults, record
+   top, commit c28dc20 (its figures recorded), --release, 01:08 to 01:39 UTC at 14 cores:
+     PASS  rebuilt      10 of 10 items passed
+     PASS  record       16 of 16 items passed
+     SIGNOFF PASS oot_trigger: 32 passed; not applicable: frozen, faults
 
 Own checks on the same build:
 

@@ -31,8 +31,8 @@ commits that add run 80's views and figures (`runs/fault_fixes_layout.rst`):
   which records its figures (31 checks): setup +0.196 ns, hold +0.045 ns, clock slew 70.4 ps at typical, 55.04 mW,
   die 1,746.60 x 941.22 um, DRC and LVS clean, every bench run passing on both netlists;
 - top: SIGNOFF PASS with `--record` at commit 478879b, 31 checks (setup +0.777 ns, hold +0.051 ns, 248.67 mW with
-  its partitions, die 2,790 x 3,906 um), DRC and LVS clean. The `--release` run at commit c28dc20 is recorded in
-  `runs/fault_fixes_layout.rst`.
+  its partitions, die 2,790 x 3,906 um), DRC and LVS clean; then SIGNOFF PASS with `--release` at commit c28dc20,
+  which records its figures (32 checks).
 
 The same build passed the scan simulation through both final netlists, the four-state power-up check, both levels'
 floorplan checks (with their bad cases failing as they must), the cell lists at every stage, the partition's
@@ -73,7 +73,7 @@ design, Outline): die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 
 | estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.9%, top 50.0% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 80, `runs/rc_density_fit.rst` |
 | estimates within 150 ps of extracted setup WNS | 150 ps | partition 109 ps, top 18 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 80 (`correlate.tcl`) |
 | antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | partition passes, 0 markers; top fails on 6 gate shapes of one buffer at 202.5 (run 71: both levels 0 markers) | run 80 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with `--release`, top SIGNOFF PASS with `--record` | run 80, commit 7dc10ad (views at 478879b); earlier run 71 |
+| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--release` | run 80, commit 7dc10ad (views at 478879b, figures at c28dc20); earlier run 71 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -81,7 +81,7 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met by run 80: a fresh clone of commit a9beb79 through placement (run 79), then the stages from the clock tree on at commit 7dc10ad, which changed only those stages' scripts; partition SIGNOFF PASS with `--release`, top with `--record`. Run 71 (commit 3e8996b) passed with `--release` at both levels on the RTL before the mends |
+| one clean build passes sign-off at both levels | met by run 80: a fresh clone of commit a9beb79 through placement (run 79), then the stages from the clock tree on at commit 7dc10ad, which changed only those stages' scripts; SIGNOFF PASS with `--release` at both levels. Run 71 (commit 3e8996b) passed with `--release` at both levels on the RTL before the mends |
 | item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 80 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
 | item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 50.9% and 50.0% on run 80 (listed in `signoff/pending`) |
