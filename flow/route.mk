@@ -4,7 +4,8 @@ ROUTED_VIEWS := $(BUILD)/$(PARTITION)/views_routed
 STAGE_COMMON = $(call SDC,$(1)) $(call SETTINGS,$(1)) flow/scripts/route_common.tcl $(PLATFORM_FILES) $(MACROS_$(1))
 
 # Stage inputs
-INPUTS_cts = $(BUILD)/$(1)/placed.odb $(call STAGE_COMMON,$(1)) flow/scripts/cts.tcl $(CELL_LISTS)
+INPUTS_cts = $(BUILD)/$(1)/placed.odb $(call STAGE_COMMON,$(1)) flow/scripts/cts.tcl $(CELL_LISTS) \
+  $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION)_slow.latency)
 INPUTS_route = $(BUILD)/$(1)/cts.odb $(call STAGE_COMMON,$(1)) flow/scripts/route.tcl $(PLATFORM_DIR)/fastroute.tcl \
   $(CELL_LISTS) $(SETUP_DIR)/cells_antenna.txt
 INPUTS_eco = $(BUILD)/$(1)/routed.odb $(call STAGE_COMMON,$(1)) flow/scripts/eco.tcl $(wildcard flow/eco/$(1).tcl) \
@@ -57,7 +58,8 @@ views-$(PARTITION): finish-$(PARTITION) abstract-$(PARTITION)
 	$(call run_stage,$(PARTITION),views,$(BUILD)/$(PARTITION)/views_typ.spef,CORNER=typ,_typ)
 	@mkdir -p $(VIEWS)
 	cp -p $(ROUTED_VIEWS)/$(PARTITION).lef $(ROUTED_VIEWS)/$(PARTITION)_slow.lib $(ROUTED_VIEWS)/$(PARTITION)_fast.lib \
-	  $(ROUTED_VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/
+	  $(ROUTED_VIEWS)/$(PARTITION)_typ.lib $(ROUTED_VIEWS)/$(PARTITION)_slow.latency \
+	  $(ROUTED_VIEWS)/$(PARTITION)_fast.latency $(ROUTED_VIEWS)/$(PARTITION)_typ.latency $(VIEWS)/
 
 # Place the top on the routed partition's views whenever a later stage of the top is asked for. The placement views
 # that abstract-$(PARTITION) writes are then replaced before the top's floorplan reads them. TOP_KEEP_VIEWS=1

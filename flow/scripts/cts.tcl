@@ -73,6 +73,7 @@ estimate_parasitics -placement
 # Balance the hardened blocks' clock pins, then align the related clocks at their registers and measure the port
 # budgets again
 balance_block_clock_pins $cts_block_pin_tolerance
+align_block_registers $cts_block_register_tolerance
 foreach pair $cts_aligned_clocks {
     align_clock_latency {*}$pair
     read_constraints $::env(SDC_FILE)

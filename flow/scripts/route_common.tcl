@@ -10,6 +10,8 @@ set cts_buffer_distance 100
 set cts_sink_slew 0.11
 set cts_sink_distance 150
 set cts_block_pin_tolerance 0.03
+# Tolerance in ns between the mean latency of a level's registers and that of its partitions' registers
+set cts_block_register_tolerance 0.05
 set hold_margin 0.05
 
 # Hold delay at the branch rather than the trunk, where a level asks for it (hold_at_branches), and the setup slack
@@ -539,7 +541,75 @@ proc diode_site {x y width obstacles kept} {
 # pin, where the router joined them through Metal4, and three gates broke the rule at Metal3 (up to 239.1, run 67).
 # A locked diode stays while its target is within antenna_keep_distance (um), so that the gates it pushed aside do
 # not send it on.
+#
+# Each of this level's gates on a net into a hardened block's input gets a diode beside it too. The block joins its
+# pin to its own gate and diode through its own wires, often through Metal5 only, so below that layer this level's
+# wire and gates on the net reach neither. The checker counts the gate that the block's LEF states at the pin as
+# joined at the pin's layer, and so reads such a gate's ratio too low: a buffer on a 750 um wire into a block's input
+# read 171 here and 206.7 in the kit's deck (run 80). Repairs put such gates on these nets at every stage, so this
+# runs wherever the port diodes are kept. A gate's diode carries the gate's pin in its property antenna_gate.
 set antenna_keep_distance 10.0
+
+# The gate pin that a diode protects, or an empty string for a port's diode
+proc diode_gate {inst} {
+    set property [odb::dbStringProperty_find $inst antenna_gate]
+    return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+
+# Targets of the gate diodes: a list of {net diode x y gate_pin} for each of this level's gate pins on a net into a
+# hardened block's input, with the diode that stands for it or an empty string. Diodes whose gate left such a net
+# are removed.
+proc block_input_gates {master} {
+    set diodes [dict create]
+    foreach inst [[block] getInsts] {
+        if {[$inst getMaster] ne $master || ![string match port_antenna_* [$inst getName]]} continue
+        set gate [diode_gate $inst]
+        if {$gate ne ""} {
+            dict set diodes $gate $inst
+        }
+    }
+    set targets {}
+    set found [dict create]
+    foreach inst [[block] getInsts] {
+        set block_master [$inst getMaster]
+        if {[$block_master getType] ne "BLOCK" || [$block_master getName] in $::level_macros} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach sink [net_sinks $net] {
+                set gate [$sink getInst]
+                if {[$gate getMaster] eq $master || [[$gate getMaster] getType] eq "BLOCK"} continue
+                set key [$gate getName]/[[$sink getMTerm] getName]
+                if {[dict exists $found $key]} continue
+                dict set found $key 1
+                set diode ""
+                if {[dict exists $diodes $key]} {
+                    set diode [dict get $diodes $key]
+                    set pin [$diode findITerm A]
+                    if {[$pin getNet] ne $net} {
+                        $pin disconnect
+                        $pin connect $net
+                    }
+                }
+                lassign [lrange [$sink getAvgXY] 1 2] x y
+                lappend targets [list $net $diode $x $y $key]
+            }
+        }
+    }
+    set removed 0
+    dict for {key diode} $diodes {
+        if {![dict exists $found $key]} {
+            odb::dbInst_destroy $diode
+            incr removed
+        }
+    }
+    if {$removed > 0} {
+        puts "Gate antenna diodes removed with their gates: $removed"
+    }
+    return $targets
+}
+
 proc protect_ports {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
@@ -567,7 +637,7 @@ proc protect_ports {} {
             foreach sink [net_sinks $net] {
                 set inst [$sink getInst]
                 if {[$inst getMaster] eq $master} {
-                    if {[string match port_antenna_* [$inst getName]]} {
+                    if {[string match port_antenna_* [$inst getName]] && [diode_gate $inst] eq ""} {
                         set diode $inst
                     }
                     continue
@@ -582,7 +652,8 @@ proc protect_ports {} {
             }
         } elseif {[$bterm getIoType] eq "OUTPUT"} {
             foreach sink [net_sinks $net] {
-                if {[[$sink getInst] getMaster] eq $master && [string match port_antenna_* [[$sink getInst] getName]]} {
+                if {[[$sink getInst] getMaster] eq $master && [string match port_antenna_* [[$sink getInst] getName]] \
+                    && [diode_gate [$sink getInst]] eq ""} {
                     set diode [$sink getInst]
                 }
             }
@@ -591,8 +662,10 @@ proc protect_ports {} {
             set target [list 0 $x $y]
         }
         if {$target eq ""} continue
-        lappend ports [list $net $diode [lindex $target 1] [lindex $target 2]]
+        lappend ports [list $net $diode [lindex $target 1] [lindex $target 2] ""]
     }
+    set gates [block_input_gates $master]
+    lappend ports {*}$gates
 
     # Keep each diode that stands locked within antenna_keep_distance of its target, since legalization moves the
     # gate beside it a little; place the others
@@ -600,7 +673,7 @@ proc protect_ports {} {
     set kept [dict create]
     set placing {}
     foreach port $ports {
-        lassign $port net diode x y
+        lassign $port net diode x y gate
         if {$diode ne ""} {
             lassign [$diode getLocation] diode_x diode_y
             if {[$diode getPlacementStatus] eq "LOCKED" && abs($diode_x - $x) + abs($diode_y - $y) <= $keep} {
@@ -616,7 +689,7 @@ proc protect_ports {} {
     set moved 0
     set distances {}
     foreach port $placing {
-        lassign $port net diode x y
+        lassign $port net diode x y gate
         set site [diode_site $x $y $width $obstacles $kept]
         if {$site eq ""} {
             utl::error FLW 52 "no free site for the diode of net [$net getName] near [microns $x] [microns $y]"
@@ -627,6 +700,9 @@ proc protect_ports {} {
         } else {
             set diode [odb::dbInst_create [block] $master port_antenna_$next]
             [$diode findITerm A] connect $net
+            if {$gate ne ""} {
+                odb::dbStringProperty_create $diode antenna_gate $gate
+            }
             incr next
             incr added
         }
@@ -646,8 +722,8 @@ proc protect_ports {} {
         lappend distances [expr {abs($site_x - $x) + abs($site_y - $y)}]
     }
     set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
-    puts [format "Port antenna diodes: %d added, %d moved, %d kept, farthest %.2f um from its target" \
-        $added $moved [expr {[llength $ports] - [llength $placing]}] [microns $farthest]]
+    puts [format "Port antenna diodes: %d added, %d moved, %d kept, farthest %.2f um from its target, %d of them beside gates on nets into hardened blocks" \
+        $added $moved [expr {[llength $ports] - [llength $placing]}] [microns $farthest] [llength $gates]]
 }
 
 # Split every clock net that drives more sinks than the fanout limit. The tree builder leaves a root with 16
@@ -951,6 +1027,165 @@ proc balance_block_clock_pins {tolerance} {
         }
         set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
         puts [format "Block clock pins %s: %d buffers, now within %.3f ns" $name $count $spread]
+    }
+}
+
+# Mean latency of the hardened partition's registers behind each of its clock pins at a corner, in seconds, from the
+# file that its views stage writes: a dict from clock to latency
+proc block_register_latency {corner} {
+    set name $::partition_views/${::partition_master}_$corner.latency
+    if {![file exists $name]} {
+        utl::error FLW 72 "no register latency file $name"
+    }
+    set file [open $name]
+    set latencies [dict create]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9]+)$} $line -> clock latency count]} {
+            utl::error FLW 73 "unparsed line in $name: $line"
+        }
+        dict set latencies $clock [expr {1e-9 * $latency}]
+    }
+    close $file
+    return $latencies
+}
+
+# The loads of a clock net, each as {iterm kind}: kind is block for a hardened partition's clock pin, register for
+# a register, a memory or a clock gate, or the kinds found below a buffer or an inverter, which the tree walk follows
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [net_sinks $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+            lappend loads [list $iterm [expr {[$master getName] in $::level_macros ? "register" : "block"}]]
+            continue
+        }
+        set out ""
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set out [$other getNet]
+            }
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $out eq "" || [llength [$inst getITerms]] > 4} {
+            lappend loads [list $iterm register]
+            continue
+        }
+        set kinds {}
+        foreach load [clock_loads $out] {
+            foreach kind [lindex $load 1] {
+                if {$kind ni $kinds} {
+                    lappend kinds $kind
+                }
+            }
+        }
+        lappend loads [list $iterm $kinds]
+    }
+    return $loads
+}
+
+# Where the paths to one kind of sink leave those to the other: each net below the clock port with loads of both
+# sides, and the loads on it whose cones hold only the given kind. A buffer there delays exactly that kind.
+proc clock_branch_loads {net kind} {
+    set found {}
+    set loads [clock_loads $net]
+    set only {}
+    set other 0
+    foreach load $loads {
+        lassign $load iterm kinds
+        if {$kinds eq [list $kind]} {
+            lappend only $iterm
+        } elseif {[llength $kinds] > 0} {
+            set other 1
+        }
+    }
+    if {$other && [llength $only] > 0} {
+        lappend found [list $net $only]
+    }
+    foreach load $loads {
+        lassign $load iterm kinds
+        if {[llength $kinds] < 2} continue
+        set inst [$iterm getInst]
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[clock_branch_loads [$out getNet] $kind]
+            }
+        }
+    }
+    return $found
+}
+
+# Put this level's registers at the mean latency of the hardened partitions' registers, at the slow corner. The
+# tree builder balances the registers to the partitions' clock pins with part of the partitions' insertion delay
+# (run 80: the top's clk_core registers 0.9 ns before the partitions', whose latency their views give only as a
+# range), and the port budgets count from the mean arrival at all the block's registers. A buffer goes at each point
+# where the early side's paths leave the other side's, until the means lie within the tolerance (ns).
+proc align_block_registers {tolerance} {
+    if {![info exists ::partition_master]} return
+    set inner [block_register_latency slow]
+    foreach clock [dict keys $inner] {
+        set port [[block] findBTerm $clock]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+        set pins {}
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "BLOCK" || [$master getName] in $::level_macros} continue
+            set iterm [$inst findITerm $clock]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pins [$inst getName]/$clock
+            }
+        }
+        if {[llength $pins] == 0} continue
+        set count 0
+        set last_gap ""
+        for {set round 0} {$round < 40} {incr round} {
+            lassign [::clock_arrival::measure $clock] name registers means
+            if {![dict exists $means slow]} {
+                utl::error FLW 74 "no slow-corner latency for the registers of $clock"
+            }
+            set own [dict get $means slow]
+            set total 0.0
+            foreach pin $pins {
+                set vertex [lindex [[get_pins $pin] vertices] 0]
+                set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+                if {![dict exists $arrivals $clock slow]} {
+                    utl::error FLW 75 "no slow-corner arrival of $clock at $pin"
+                }
+                set total [expr {$total + [dict get $arrivals $clock slow] + [dict get $inner $clock]}]
+            }
+            set blocks [expr {$total / [llength $pins]}]
+            set gap [expr {1e9 * ($blocks - $own)}]
+            if {$round == 0} {
+                puts [format "Clock %s: %d registers at %.3f ns, the partitions' registers at %.3f ns at the slow corner" \
+                    $clock [dict size $registers] [expr {1e9 * $own}] [expr {1e9 * $blocks}]]
+            }
+            if {abs($gap) < $tolerance} break
+            if {$last_gap ne "" && $gap * $last_gap < 0} break
+            set last_gap $gap
+            set kind [expr {$gap > 0 ? "register" : "block"}]
+            set branches [clock_branch_loads [$port getNet] $kind]
+            if {[llength $branches] == 0} {
+                utl::error FLW 76 "no branch of $clock that holds only the early side's sinks"
+            }
+            set index 0
+            foreach branch $branches {
+                lassign $branch net loads
+                set driver [net_driver $net]
+                if {$driver ne ""} {
+                    lassign [$driver getAvgXY] found x y
+                } else {
+                    lassign [$port getFirstPinLocation] found x y
+                }
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap iterm $loads {
+                    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] \
+                    -location [list [microns $x] [microns $y]] -buffer_name clkbuf_align_${kind}_${clock}_${round}_$index \
+                    -net_name clkbuf_align_${kind}_${clock}_${round}_${index}_net
+                incr index
+                incr count
+            }
+            estimate_parasitics -placement
+        }
+        puts [format "Clock %s: %d buffers, registers now %.3f ns from the partitions' registers" $clock $count $gap]
     }
 }
 

@@ -32,6 +32,21 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "Wrote $views/${design}_$corner.lib"
 
+# Mean clock latency of the registers behind each clock pin, as the port budgets measure it, for the level above:
+# its tree puts its own registers at the same latency, since the view's clock tree paths give only the extremes
+set file [open $views/${design}_$corner.latency w]
+puts $file "# $design, $corner corner: clock, mean latency from the clock pin to the registers in ns, registers"
+puts $file "# Written by flow/scripts/views.tcl from the routed layout"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} {
+        utl::error FLW 71 "no register latency for $clock at the $corner corner"
+    }
+    puts $file [format "%s %.4f %d" $name [expr {1e9 * [lindex [dict values $means] 0]}] [dict size $pins]]
+}
+close $file
+puts "Wrote $views/${design}_$corner.latency"
+
 # Area of a net's wires on each metal layer in um2, vias left out and overlaps counted twice
 proc net_metal_areas {net} {
     set areas [dict create]
