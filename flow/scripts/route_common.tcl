@@ -963,7 +963,7 @@ proc route_in_detail {report_dir build_dir} {
 # clock, for two clocks whose rising edges are aligned at the pins
 proc align_clock_latency {clock reference} {
     set delay 0.0
-    for {set count 0} {$count < 32} {incr count} {
+    for {set count 0} {$count < 64} {incr count} {
         set late [lindex [::clock_arrival::measure $reference] 2]
         set early [lindex [::clock_arrival::measure $clock] 2]
         if {![dict exists $late slow] || ![dict exists $early slow]} {
@@ -982,6 +982,9 @@ proc align_clock_latency {clock reference} {
         estimate_parasitics -placement
     }
     puts [format "Clock %s delayed by %d buffers, now %.3f ns ahead of %s" $clock $count $gap $reference]
+    if {$gap >= 0.08} {
+        utl::error FLW 77 [format "clock %s still %.3f ns ahead of %s after %d buffers" $clock $gap $reference $count]
+    }
 }
 
 # Delay the early clock pins of each hardened block until they arrive within the tolerance of the latest pin of the
