@@ -541,75 +541,7 @@ proc diode_site {x y width obstacles kept} {
 # pin, where the router joined them through Metal4, and three gates broke the rule at Metal3 (up to 239.1, run 67).
 # A locked diode stays while its target is within antenna_keep_distance (um), so that the gates it pushed aside do
 # not send it on.
-#
-# Each of this level's gates on a net into a hardened block's input gets a diode beside it too. The block joins its
-# pin to its own gate and diode through its own wires, often through Metal5 only, so below that layer this level's
-# wire and gates on the net reach neither. The checker counts the gate that the block's LEF states at the pin as
-# joined at the pin's layer, and so reads such a gate's ratio too low: a buffer on a 750 um wire into a block's input
-# read 171 here and 206.7 in the kit's deck (run 80). Repairs put such gates on these nets at every stage, so this
-# runs wherever the port diodes are kept. A gate's diode carries the gate's pin in its property antenna_gate.
 set antenna_keep_distance 10.0
-
-# The gate pin that a diode protects, or an empty string for a port's diode
-proc diode_gate {inst} {
-    set property [odb::dbStringProperty_find $inst antenna_gate]
-    return [expr {$property eq "NULL" ? "" : [$property getValue]}]
-}
-
-# Targets of the gate diodes: a list of {net diode x y gate_pin} for each of this level's gate pins on a net into a
-# hardened block's input, with the diode that stands for it or an empty string. Diodes whose gate left such a net
-# are removed.
-proc block_input_gates {master} {
-    set diodes [dict create]
-    foreach inst [[block] getInsts] {
-        if {[$inst getMaster] ne $master || ![string match port_antenna_* [$inst getName]]} continue
-        set gate [diode_gate $inst]
-        if {$gate ne ""} {
-            dict set diodes $gate $inst
-        }
-    }
-    set targets {}
-    set found [dict create]
-    foreach inst [[block] getInsts] {
-        set block_master [$inst getMaster]
-        if {[$block_master getType] ne "BLOCK" || [$block_master getName] in $::level_macros} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            foreach sink [net_sinks $net] {
-                set gate [$sink getInst]
-                if {[$gate getMaster] eq $master || [[$gate getMaster] getType] eq "BLOCK"} continue
-                set key [$gate getName]/[[$sink getMTerm] getName]
-                if {[dict exists $found $key]} continue
-                dict set found $key 1
-                set diode ""
-                if {[dict exists $diodes $key]} {
-                    set diode [dict get $diodes $key]
-                    set pin [$diode findITerm A]
-                    if {[$pin getNet] ne $net} {
-                        $pin disconnect
-                        $pin connect $net
-                    }
-                }
-                lassign [lrange [$sink getAvgXY] 1 2] x y
-                lappend targets [list $net $diode $x $y $key]
-            }
-        }
-    }
-    set removed 0
-    dict for {key diode} $diodes {
-        if {![dict exists $found $key]} {
-            odb::dbInst_destroy $diode
-            incr removed
-        }
-    }
-    if {$removed > 0} {
-        puts "Gate antenna diodes removed with their gates: $removed"
-    }
-    return $targets
-}
-
 proc protect_ports {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
@@ -637,7 +569,7 @@ proc protect_ports {} {
             foreach sink [net_sinks $net] {
                 set inst [$sink getInst]
                 if {[$inst getMaster] eq $master} {
-                    if {[string match port_antenna_* [$inst getName]] && [diode_gate $inst] eq ""} {
+                    if {[string match port_antenna_* [$inst getName]]} {
                         set diode $inst
                     }
                     continue
@@ -652,8 +584,7 @@ proc protect_ports {} {
             }
         } elseif {[$bterm getIoType] eq "OUTPUT"} {
             foreach sink [net_sinks $net] {
-                if {[[$sink getInst] getMaster] eq $master && [string match port_antenna_* [[$sink getInst] getName]] \
-                    && [diode_gate [$sink getInst]] eq ""} {
+                if {[[$sink getInst] getMaster] eq $master && [string match port_antenna_* [[$sink getInst] getName]]} {
                     set diode [$sink getInst]
                 }
             }
@@ -662,10 +593,8 @@ proc protect_ports {} {
             set target [list 0 $x $y]
         }
         if {$target eq ""} continue
-        lappend ports [list $net $diode [lindex $target 1] [lindex $target 2] ""]
+        lappend ports [list $net $diode [lindex $target 1] [lindex $target 2]]
     }
-    set gates [block_input_gates $master]
-    lappend ports {*}$gates
 
     # Keep each diode that stands locked within antenna_keep_distance of its target, since legalization moves the
     # gate beside it a little; place the others
@@ -673,7 +602,7 @@ proc protect_ports {} {
     set kept [dict create]
     set placing {}
     foreach port $ports {
-        lassign $port net diode x y gate
+        lassign $port net diode x y
         if {$diode ne ""} {
             lassign [$diode getLocation] diode_x diode_y
             if {[$diode getPlacementStatus] eq "LOCKED" && abs($diode_x - $x) + abs($diode_y - $y) <= $keep} {
@@ -689,7 +618,7 @@ proc protect_ports {} {
     set moved 0
     set distances {}
     foreach port $placing {
-        lassign $port net diode x y gate
+        lassign $port net diode x y
         set site [diode_site $x $y $width $obstacles $kept]
         if {$site eq ""} {
             utl::error FLW 52 "no free site for the diode of net [$net getName] near [microns $x] [microns $y]"
@@ -700,9 +629,6 @@ proc protect_ports {} {
         } else {
             set diode [odb::dbInst_create [block] $master port_antenna_$next]
             [$diode findITerm A] connect $net
-            if {$gate ne ""} {
-                odb::dbStringProperty_create $diode antenna_gate $gate
-            }
             incr next
             incr added
         }
@@ -722,8 +648,8 @@ proc protect_ports {} {
         lappend distances [expr {abs($site_x - $x) + abs($site_y - $y)}]
     }
     set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
-    puts [format "Port antenna diodes: %d added, %d moved, %d kept, farthest %.2f um from its target, %d of them beside gates on nets into hardened blocks" \
-        $added $moved [expr {[llength $ports] - [llength $placing]}] [microns $farthest] [llength $gates]]
+    puts [format "Port antenna diodes: %d added, %d moved, %d kept, farthest %.2f um from its target" \
+        $added $moved [expr {[llength $ports] - [llength $placing]}] [microns $farthest]]
 }
 
 # Split every clock net that drives more sinks than the fanout limit. The tree builder leaves a root with 16
@@ -983,7 +909,7 @@ proc align_clock_latency {clock reference} {
     }
     puts [format "Clock %s delayed by %d buffers, now %.3f ns ahead of %s" $clock $count $gap $reference]
     if {$gap >= 0.08} {
-        utl::error FLW 77 [format "clock %s still %.3f ns ahead of %s after %d buffers" $clock $gap $reference $count]
+        utl::error FLW 127 [format "clock %s still %.3f ns ahead of %s after %d buffers" $clock $gap $reference $count]
     }
 }
 
@@ -1038,14 +964,14 @@ proc balance_block_clock_pins {tolerance} {
 proc block_register_latency {corner} {
     set name $::partition_views/${::partition_master}_$corner.latency
     if {![file exists $name]} {
-        utl::error FLW 72 "no register latency file $name"
+        utl::error FLW 122 "no register latency file $name"
     }
     set file [open $name]
     set latencies [dict create]
     foreach line [split [read $file] \n] {
         if {[string trim $line] eq "" || [string match #* $line]} continue
         if {![regexp {^(\S+) ([0-9.]+) ([0-9]+)$} $line -> clock latency count]} {
-            utl::error FLW 73 "unparsed line in $name: $line"
+            utl::error FLW 123 "unparsed line in $name: $line"
         }
         dict set latencies $clock [expr {1e-9 * $latency}]
     }
@@ -1144,7 +1070,7 @@ proc align_block_registers {tolerance} {
         for {set round 0} {$round < 40} {incr round} {
             lassign [::clock_arrival::measure $clock] name registers means
             if {![dict exists $means slow]} {
-                utl::error FLW 74 "no slow-corner latency for the registers of $clock"
+                utl::error FLW 124 "no slow-corner latency for the registers of $clock"
             }
             set own [dict get $means slow]
             set total 0.0
@@ -1152,7 +1078,7 @@ proc align_block_registers {tolerance} {
                 set vertex [lindex [[get_pins $pin] vertices] 0]
                 set arrivals [::clock_arrival::at_vertex $vertex rise 1]
                 if {![dict exists $arrivals $clock slow]} {
-                    utl::error FLW 75 "no slow-corner arrival of $clock at $pin"
+                    utl::error FLW 125 "no slow-corner arrival of $clock at $pin"
                 }
                 set total [expr {$total + [dict get $arrivals $clock slow] + [dict get $inner $clock]}]
             }
@@ -1168,7 +1094,7 @@ proc align_block_registers {tolerance} {
             set kind [expr {$gap > 0 ? "register" : "block"}]
             set branches [clock_branch_loads [$port getNet] $kind]
             if {[llength $branches] == 0} {
-                utl::error FLW 76 "no branch of $clock that holds only the early side's sinks"
+                utl::error FLW 126 "no branch of $clock that holds only the early side's sinks"
             }
             set index 0
             foreach branch $branches {

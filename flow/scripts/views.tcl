@@ -40,7 +40,7 @@ puts $file "# Written by flow/scripts/views.tcl from the routed layout"
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lassign [::clock_arrival::measure $clock] name pins means
     if {[dict size $means] != 1} {
-        utl::error FLW 71 "no register latency for $clock at the $corner corner"
+        utl::error FLW 121 "no register latency for $clock at the $corner corner"
     }
     puts $file [format "%s %.4f %d" $name [expr {1e9 * [lindex [dict values $means] 0]}] [dict size $pins]]
 }
@@ -76,6 +76,7 @@ proc net_metal_areas {net} {
 # that each pin's net reaches inside the block, from the cells' and the partition's LEF, and the net's metal inside the
 # block. Without them a level above counts no gate behind an input, and its checker passes nets that break the rule in
 # the GDS.
+set pins_without_gate 0
 proc add_lef_antenna_values {lef cell_lefs} {
     set cells [dict create]
     foreach cell_lef $cell_lefs {
@@ -102,15 +103,30 @@ proc add_lef_antenna_values {lef cell_lefs} {
             set gate [expr {$gate + [dict get $cells $key gate]}]
         }
         set lines {}
+        set pin_level [[[ord::get_db] getTech] findLayer $pin_layer]
+        set pin_level [expr {$pin_level eq "NULL" ? 0 : [$pin_level getRoutingLevel]}]
+        set climbs 0
         dict for {layer area} [net_metal_areas $net] {
             lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $layer]
+            if {[[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] > $pin_level} {
+                set climbs 1
+            }
         }
         # State no diffusion behind a pin. A driver or a port diode inside can join the pin through a higher metal
         # only, and the level above then took its long wires on the pin as protected: 77 gate shapes over the limit
         # behind outputs (run 61) and 55 behind inputs, up to a ratio of 1,920.1 (run 65). The level above protects
         # its own wires on the pin instead.
-        if {$gate > 0} {
+        # State the gates only where the net stays at or below the pin's layer inside the block. Where it climbs
+        # higher, a gate and the port diode beside it can be joined to the pin only through that higher metal, and
+        # the level above, whose checker counts a stated gate as joined at the pin, then read its own gates on the net
+        # as shared with them: a buffer on a 750 um wire into such an input read 171 there and 206.7 in the kit's deck
+        # (run 80). With no gate stated, the level above judges its own gates on the net by their own area, and a
+        # net that only reaches the pin needs nothing there: below the higher metal no gate of the block is joined to
+        # its wire, and from it on the block's port diode is too.
+        if {$gate > 0 && !$climbs} {
             lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "    ANTENNAGATEAREA %.4f LAYER %s ;" $gate $pin_layer]
+        } elseif {$gate > 0} {
+            incr ::pins_without_gate
         }
         dict set additions [$bterm getName] $lines
     }
@@ -141,7 +157,7 @@ proc add_lef_antenna_values {lef cell_lefs} {
     set stream [open $lef w]
     puts $stream [join $output \n]
     close $stream
-    puts "Antenna values on $placed pins of $lef"
+    puts "Antenna values on $placed pins of $lef, $::pins_without_gate with no gate stated, since their nets climb above the pin's layer"
 }
 
 if {$corner eq "slow"} {
