@@ -8,9 +8,9 @@
 # The figures hold for this layout at this corner only.
 #
 #   clock      early (ns)  late (ns)  reference register
-#   clk_core       2.4604     2.7194  u_crossing_assign.late_count[1]$_DFFE_PN0P_/CLK
-#   clk_ctrl       2.4103     2.6641  u_axi_regfile.staged[141]$_SDFFE_PN0P_/CLK
-#   clk_link       2.1276     2.3516  u_link_reset.u_release.data_out$_DFF_PN0_/CLK
+#   clk_core       3.2034     3.5406  u_crossing_assign.copy_slot[21]$_DFFE_PN0P_/CLK
+#   clk_ctrl       3.1725     3.5064  u_axi_regfile.committed[72]$_SDFFE_PN0P_/CLK
+#   clk_link       2.1423     2.3678  u_link_reset.u_release.data_out$_DFF_PN0_/CLK
 
 # Core clock
 create_clock -name clk_core -period 8.3167 [get_ports clk_core]
@@ -54,41 +54,41 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Links, west edge
-set_input_delay -clock clk_link -max 13.3516 [get_ports {link_data[*] link_valid[*] link_bc0[*]}]
-set_input_delay -clock clk_link -min 2.1276 [get_ports {link_data[*] link_valid[*] link_bc0[*]}]
+set_input_delay -clock clk_link -max 13.3678 [get_ports {link_data[*] link_valid[*] link_bc0[*]}]
+set_input_delay -clock clk_link -min 2.1423 [get_ports {link_data[*] link_valid[*] link_bc0[*]}]
 
 # Crossing-zero marker, west edge
-set_input_delay -clock clk_core -max 6.0194 [get_ports bc0]
-set_input_delay -clock clk_core -min 2.4604 [get_ports bc0]
+set_input_delay -clock clk_core -max 6.8406 [get_ports bc0]
+set_input_delay -clock clk_core -min 3.2034 [get_ports bc0]
 
 # Output frame, east edge
-set_output_delay -clock clk_core -max 0.9806 [get_ports {frame_data[*] frame_start}]
-set_output_delay -clock clk_core -min -2.4604 [get_ports {frame_data[*] frame_start}]
+set_output_delay -clock clk_core -max 0.1594 [get_ports {frame_data[*] frame_start}]
+set_output_delay -clock clk_core -min -3.2034 [get_ports {frame_data[*] frame_start}]
 
 # AXI4-Lite slave, north edge
-set_input_delay -clock clk_ctrl -max 9.2641 [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
-set_input_delay -clock clk_ctrl -min 2.4103 [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
-set_output_delay -clock clk_ctrl -max 3.9359 [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
-set_output_delay -clock clk_ctrl -min -2.4103 [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+set_input_delay -clock clk_ctrl -max 10.1064 [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
+set_input_delay -clock clk_ctrl -min 3.1725 [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
+set_output_delay -clock clk_ctrl -max 3.0936 [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+set_output_delay -clock clk_ctrl -min -3.1725 [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
 
 # Test controls, north edge
-set_input_delay -clock clk_core -max 6.0194 [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk_core -min 2.4604 [get_ports {scan_en scan_mode}]
+set_input_delay -clock clk_core -max 6.8406 [get_ports {scan_en scan_mode}]
+set_input_delay -clock clk_core -min 3.2034 [get_ports {scan_en scan_mode}]
 
 # Scan chains by clock: 8p to 8p+7 run through partition p, whose chain 7 shifts on clk_link,
 # and the top's own chains 32 to 37 shift on clk_core, 38 on clk_ctrl and 39 on clk_link
-set_input_delay -clock clk_core -max 6.0194 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}]
-set_input_delay -clock clk_core -min 2.4604 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}]
-set_output_delay -clock clk_core -max 0.9806 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37]}]
-set_output_delay -clock clk_core -min -2.4604 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37]}]
-set_input_delay -clock clk_ctrl -max 5.9641 [get_ports {scan_in[38]}]
-set_input_delay -clock clk_ctrl -min 2.4103 [get_ports {scan_in[38]}]
-set_output_delay -clock clk_ctrl -max 1.0359 [get_ports {scan_out[38]}]
-set_output_delay -clock clk_ctrl -min -2.4103 [get_ports {scan_out[38]}]
-set_input_delay -clock clk_link -max 5.6516 [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31] scan_in[39]}]
-set_input_delay -clock clk_link -min 2.1276 [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31] scan_in[39]}]
-set_output_delay -clock clk_link -max 1.3484 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31] scan_out[39]}]
-set_output_delay -clock clk_link -min -2.1276 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31] scan_out[39]}]
+set_input_delay -clock clk_core -max 6.8406 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}]
+set_input_delay -clock clk_core -min 3.2034 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}]
+set_output_delay -clock clk_core -max 0.1594 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37]}]
+set_output_delay -clock clk_core -min -3.2034 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37]}]
+set_input_delay -clock clk_ctrl -max 6.8064 [get_ports {scan_in[38]}]
+set_input_delay -clock clk_ctrl -min 3.1725 [get_ports {scan_in[38]}]
+set_output_delay -clock clk_ctrl -max 0.1936 [get_ports {scan_out[38]}]
+set_output_delay -clock clk_ctrl -min -3.1725 [get_ports {scan_out[38]}]
+set_input_delay -clock clk_link -max 5.6678 [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31] scan_in[39]}]
+set_input_delay -clock clk_link -min 2.1423 [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31] scan_in[39]}]
+set_output_delay -clock clk_link -max 1.3322 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31] scan_out[39]}]
+set_output_delay -clock clk_link -min -2.1423 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31] scan_out[39]}]
 
 # Reset pins are asserted asynchronously and released through the reset synchronizers. A zero input
 # delay on each pin's own clock only keeps check_setup clean; the bounds below time the paths.
