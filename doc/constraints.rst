@@ -268,26 +268,29 @@ they were timed as synchronous: on the top's clock-tree netlist that read a hold
 
 The port budgets count from the mean clock arrival at the registers. In the top's own flow and sign-off each partition
 is a timing view without registers, so the mean is taken over the top's registers alone. Read flat, the same files
-would also count every register inside the partitions, whose clock arrives about 0.7 ns earlier at slow, and every
-input would then arrive earlier against its registers. ``tests/flat/run.sh`` therefore times each mode and corner
-twice: with the top's registers as the reference (``top``), which is the check of the hierarchy, and with all
-registers (``all``), which shows how much a flat reading of the port budgets would cost. The script names the
-reference register of each clock and stops if a ``top`` reference lies inside a partition.
+also count every register inside the partitions. The top's clock tree stage puts its own registers within 50 ps of the
+partitions' mean latency at slow (*Saola-OOT floorplan and power*, section Clocking), so the two means lie close.
+``tests/flat/run.sh`` times each mode and corner twice: with the top's registers as the reference (``top``), which is
+the check of the hierarchy, and with all registers (``all``), which is how the hand-off constraints' header states the
+budgets. The script names the reference register of each clock and stops if a ``top`` reference lies inside a
+partition.
 
-The results on the final layout (run 42) are given below (slack in ns; run 45, ``runs/flat_reference.rst``).
+The results on run 83's layout are given below (slack in ns; ``make signoff``). Setup and hold are the worst over
+every endpoint, the partitions' inside included; the boundary columns are the worst paths through the partitions'
+pins.
 
 =========== ======= =========== ========== ========= ================ ===============
 Mode        Corner  Reference   Setup WS   Hold WS   Boundary setup   Boundary hold
 =========== ======= =========== ========== ========= ================ ===============
-func        slow    top         0.056      0.095     1.597            0.152
-func        fast    top         3.548      0.047     3.548            0.084
-scan_shift  slow    top         25.096     0.095     25.096           0.151
-scan_shift  fast    top         27.706     0.047     27.706           0.084
-func        slow    all         0.056      0.095     2.070            0.152
-func        fast    all         3.430      0.047     3.430            0.098
-scan_shift  slow    all         25.895     0.095     25.895           0.151
-scan_shift  fast    all         28.088     0.047     28.088           0.098
+func        slow    top         0.196      0.078     2.514            0.272
+func        fast    top         3.688      0.045     3.794            0.065
+scan_shift  slow    top         25.919     0.078     25.919           0.272
+scan_shift  fast    top         28.043     0.045     28.043           0.065
+func        slow    all         0.196      0.055     2.651            0.142
+func        fast    all         3.709      0.023     3.709            0.026
+scan_shift  slow    all         26.062     0.055     26.062           0.142
+scan_shift  fast    all         28.136     0.023     28.136           0.026
 =========== ======= =========== ========== ========= ================ ===============
 
-Against all registers, the input ``bc0`` into ``u_crossing_timer.bc0_registered`` missed hold by 0.097 ns at slow
-before the top's ECO stage gave that register's input a delay cell (run 37 on run 32's layout).
+The top's ECO stage gives the input of ``u_crossing_timer.bc0_registered`` a delay cell, since its hold from ``bc0``
+had the least margin against all registers (``runs/flat_reference.rst``).

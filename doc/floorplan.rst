@@ -145,6 +145,17 @@ slow (run 66). Once the tree is built, the clock tree stage puts a ``sg13g2_buf_
 arrives more than 30 ps ahead of the latest pin of its name (``balance_block_clock_pins``). On run 67 one buffer at
 each inner partition's ``clk_core`` and ``clk_link`` brought the four pins within 30 ps and 10 ps.
 
+A partition's timing view gives its clock insertion only as a range (``min_clock_tree_path`` and
+``max_clock_tree_path``), and the tree builder balances the top's registers to the partitions' clock pins with part
+of it. The port budgets count from the mean clock arrival at all the block's registers, so the partition's views stage
+also writes the mean latency of the registers behind each of its clock pins at each corner
+(``oot_subsector_CORNER.latency``), and once the partitions' pins are balanced, the top's clock tree stage puts a
+``sg13g2_buf_8`` at each point where the paths to the earlier side's registers leave the later side's, round by round,
+until the top's registers of each clock lie within 50 ps of the partitions' at slow (``align_block_registers``). On
+run 83 that took 13 buffers on the branch of the top's ``clk_core`` registers, which the tree had put at 4.346 ns
+against the partitions' 5.542 ns, and 4 on the partitions' ``clk_link`` pins, whose two top registers were the later
+side. ``clk_ctrl`` then follows ``clk_core`` (``align_clock_latency``).
+
 Stage margins
 -------------
 
@@ -157,9 +168,9 @@ The settings are each level's (``flow/floorplan/<level>.tcl``).
 The ECO stage gives any hold endpoint that repair leaves short a ``sg13g2_dlygate4sd3_1`` on its own load pin, where its
 setup slack is at least 1.5 ns. A level can also name load pins in ``flow/eco/<level>.tcl``,
 which get the same delay cell in the first ECO round, met or not. The top names the input of the ``bc0`` register,
-because flat timing reads the port budgets against a clock arrival 0.7 ns earlier than the top's own
-(``runs/flat_reference.rst``). That file is an input of the level's ECO stage alone, so a change to it reruns only the
-ECO and finish stages.
+whose hold had the least margin of the inputs when the block was read flat (``runs/flat_reference.rst``), and the scan
+input of the register that began chain 36 when it was named. That file is an input of the level's ECO stage alone, so
+a change to it reruns only the ECO and finish stages.
 
 The correlation with this block's extraction is recorded in ``runs/rc_correlation.rst``. ``flow/scripts/fit_rc.tcl``
 fits per-layer RC to a routed level and writes ``flow/setup/rc_<level>.tcl``, and ``flow/scripts/correlate.tcl``
@@ -168,7 +179,7 @@ compares the stages' estimates with the extraction. Each level's settings name i
 wires with it. The margins derived with the fit were 0.5 ns at placement, 0.5 ns after the clock tree and 0.3 ns at
 global route, but a build with them grew cell area by 5.4% and overflowed global routing (run 20). The stages keep the
 smaller margins, and each level keeps less global-route capacity back than the platform (``grt_layer_adjustments``),
-which removed the overflow that the fitted RC brought (runs 57 and 65). On run 71 no endpoint that met the clock tree's
+which removed the overflow that the fitted RC brought (runs 57 and 65). On run 83 no endpoint that met the clock tree's
 or the global route's margin failed after extraction, at either level.
 
 Antennas
@@ -176,13 +187,11 @@ Antennas
 
 OpenROAD's abstract of a block has no antenna values, so the top's checker would see no gate behind a partition's
 input. Each level therefore puts an ``sg13g2_antennanp`` beside the nearest gate of each of its own input ports and
-beside the pin of each output port, and the views stage writes each pin's gate area and metal area inside the block
-into the abstract, with no diffusion. Both levels repair antennas at global route and after detailed route against
-cumulative ratios lowered by 10%. ``tests/antenna/run.sh`` checks each level's GDS, the top's with the partitions'
-cells in it, against a copy of the kit's deck that counts a diode at a layer only where the metals up to that layer
-join it.
-
-On run 67 that check passes on the partition and fails at the top on 3 gates, up to a ratio of 239.1 at Metal3, where
-legalization left the port diode 30 to 55 um from its gate or pin (``runs/antenna_clock_pins.rst``). Run 69 locks
-each diode on the free site nearest its target: the check then passes at both levels, but 5 top outputs on the north
-edge, whose diodes stand right under their pins, are open (``runs/port_diodes_locked.rst``).
+beside the pin of each output port, each locked on the free site nearest its target, and the views stage writes each
+pin's metal area inside the block into the abstract, with no diffusion. It states the gate area behind a pin only
+where the pin's net stays at or below the pin's layer inside the block. Where the net climbs higher, the gates and the
+port diode can be joined to the pin only through that higher metal, and the top's checker, which counts a stated gate
+as joined at the pin, would share its own gates' ratios with them. Both levels repair antennas at global route and
+after detailed route against cumulative ratios lowered by 10%. ``tests/antenna/run.sh`` checks each level's GDS, the
+top's with the partitions' cells in it, against a copy of the kit's deck that counts a diode at a layer only where
+the metals up to that layer join it. On run 83 the check passes at both levels with no marker.

@@ -4,13 +4,13 @@ Saola-OOT integration notes
 ``oot_trigger`` is delivered as a hard block of 2,790 by 3,906 um with its four ``oot_subsector`` partitions and its
 SRAMs inside. The ports and registers are specified in *Saola-OOT interface*, and the timing budgets in *Saola-OOT
 constraints*. Run numbers are those of the run table in ``runs/README.rst``. The layout that passed sign-off at both
-levels is run 80, a clean build of commit 7dc10ad, and its hand-off views are committed in ``views/``.
+levels is run 83, one clean ``make signoff`` of commit ab6b7ee, and its hand-off views are committed in ``views/``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels to GDS if needed, writes the timing views and hand-off constraints and collects
-the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 80 are committed in ``views/``, and
+the views in ``build/handoff``. The LEF, Liberty and hand-off constraints of run 83 are committed in ``views/``, and
 sign-off fails if the built ones differ from them. The GDS, netlists and SPEF are too large to commit and are rebuilt
 by ``make handoff``.
 
@@ -71,20 +71,20 @@ of 0.5 ns, and every signal that leaves its domain passes a synchronizer or a hi
 The timing models count the block's clock insertion into their arcs, because the source latency is set to zero when
 they are written. The header of each hand-off constraint file names, for each clock, the top register from which the
 port budgets count at that corner (see Port timing), and gives its early and late arrival under the 5% derate. The
-committed files, written from run 80, give these arrivals in ns:
+committed files, written from run 83's layout, give these arrivals in ns:
 
 ==========  ==================  ==================  ==================
 clock       slow                typical             fast
 ==========  ==================  ==================  ==================
-clk_core    3.9597 to 4.3766    2.4604 to 2.7194    1.6555 to 1.8298
-clk_ctrl    3.8320 to 4.2354    2.4103 to 2.6641    1.6468 to 1.8202
-clk_link    3.3863 to 3.7427    2.1276 to 2.3516    1.4697 to 1.6243
+clk_core    5.1394 to 5.6803    3.2034 to 3.5406    2.1708 to 2.3993
+clk_ctrl    5.0438 to 5.5748    3.1725 to 3.5064    2.1751 to 2.4041
+clk_link    3.4113 to 3.7703    2.1423 to 2.3678    1.4786 to 1.6343
 ==========  ==================  ==================  ==================
 
-The middle of each range is the arrival without the derate (4.168 ns for ``clk_core`` at slow on run 80). Balance the
+The middle of each range is the arrival without the derate (5.410 ns for ``clk_core`` at slow on run 83). Balance the
 chip's clock tree to the block with the figures of the hand-off constraints that you integrate. The ``clk_link``
-reference is one of the top's two link reset registers, and the partitions' link registers are clocked earlier (see
-Port timing).
+reference is one of the top's two link reset registers, and the partitions' link registers are clocked within about
+50 ps of them at slow (see Port timing).
 
 Resets
 ------
@@ -135,12 +135,11 @@ ports                                           clock         functional        
 ``scan_in``, ``scan_out``                       own chain     3.3 ns in, 3.7 out  10.0 ns in and out
 ==============================================  ============  ==================  ==================
 
-The top's tree balances its own registers to each partition's latest register, so the partitions' registers are
-clocked earlier than the top's on average, and a flat reading of the budgets over every register moves the reference
-earlier. The block meets setup and hold against the top's registers, as sign-off and the hand-off constraints count
-them, in every mode and corner (run 80). Against the mean of all registers, which lies at a partition register, it
-misses hold by 0.424 ns at slow and 0.194 ns at fast at the frame outputs (``frame_start``, ``frame_data``, run 80). If
-your budgets count from such a mean, give those outputs that much more hold at the capture register.
+The top's clock tree stage puts the top's registers within 50 ps of the mean latency of the partitions' registers at
+slow, so the mean over every register of the block lies close to the mean over the top's own, from which the hand-off
+constraints count. The block meets setup and hold against both in every mode and corner
+(run 83): hold +0.078 ns at slow and +0.045 ns at fast against the top's registers, +0.055 ns and +0.023 ns against all
+registers.
 
 Frame at the east edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +149,7 @@ its capture register, setup included, must fit in 3.7 ns, counted from the ``clk
 (mean arrival). A frame is launched every three core cycles and held for those three cycles, and ``frame_start`` is high
 in its first cycle. A ``bc0`` that restarts the phase count cuts the frame in flight to one or two cycles. The frame of crossing ``X`` starts at edge ``E + 4 + 3 (X + FRAME_LATENCY)``, where ``E`` is the
 edge at which the aligning ``bc0`` was sampled. Both outputs are low during a core reset. Sign-off timed these outputs
-against the budget at every corner and passed (run 80).
+against the budget at every corner and passed (run 83).
 
 Power
 -----
@@ -161,10 +160,10 @@ nothing on TopMetal2, so you connect the straps from a TopMetal2 grid of the chi
 
 The static IR-drop limit of 3% per rail is shared between the two levels of the block, 1.5% each, because their drops
 add. Sign-off measures a level with ideal supplies on its TopMetal1 pin shapes, as run 28 notes for the partition, which
-has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 80, the top with each partition at
+has 138 of them on each net. Both levels passed sign-off's check against 1.5% in run 83, the top with each partition at
 its own run's power, which makes the top's figure an estimate. The whole 3% is thus spent inside the block. The chip
 must deliver the nominal supply at the TopMetal1 pins, and any drop in its own grid above them comes on top of the
-block's and is the chip's to budget. The block draws 248.7 mW with its partitions in sign-off's power check (run 80),
+block's and is the chip's to budget. The block draws 249.0 mW with its partitions in sign-off's power check (run 83),
 an estimate on the same terms.
 
 Keep-out and floorplan
@@ -180,13 +179,15 @@ Antennas
 --------
 
 Each level places a diode beside the nearest gate of each of its own input ports and beside the pin of each of its
-output ports, which its own low metal is meant to join. The views stage writes into both levels' LEFs each pin's gate
-area and metal area inside the block, but no diffusion, because a driver or port diode inside can join the pin through
-a higher metal only. Your checker will then protect your long wires on the block's pins, as the top's did on the
-partitions' pins (runs 66 and 67). Put such diodes near the pin, joined by the chip's low metal.
+output ports, which its own low metal is meant to join. The views stage writes into both levels' LEFs each pin's metal
+area inside the block, but no diffusion, because a driver or port diode inside can join the pin through a higher metal
+only. It states the gate area behind a pin only where the pin's net stays at or below the pin's layer inside the
+block; where the net climbs higher, the block's gate and port diode are joined to the pin only through that metal, so
+your checker judges your own gates on the net by their own area, as the top's does on the partitions' pins. Your
+checker will then protect your long wires on the pins that state a gate. Put such diodes near the pin, joined by the
+chip's low metal.
 
-On run 80 the project's check of the whole GDS passes the partition with no marker and fails the top on the input of
-one buffer beside ``u_subsector_2``'s east edge (ratio 202.5 against 200, ``signoff/pending``).
+On run 83 the project's check of the whole GDS passes both levels with no marker.
 
 OpenROAD's checker leaves out ``ANTENNAPARTIALMETALAREA``, and the kit's own deck counts a diode that only a higher
 metal joins, so neither judges a net across the block's edge reliably. ``tests/antenna/run.sh GDS TOP_CELL`` derives at

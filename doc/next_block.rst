@@ -6,11 +6,12 @@ generates from the installed PDK and from one set of stage scripts that serve bo
 stage scripts and their margins over for the chip's next block. The fixes this block needed are in the scripts, and
 their figures come from the runs that made them. Run numbers are those of the run table in ``runs/README.rst``.
 
-The layouts that passed sign-off at both levels are run 80 (commit 7dc10ad, from run 79's clean placement) with the
-generic scripts described here, each level estimating with its own fitted RC, and before it run 71 (commit 3e8996b) and
-run 67 (commit 8959901). After the setup repair of the clock tree and global route stages, ``remove_rebuffer_chains``
-takes chains of three or more ``rebuffer`` cells off the paths within the stage's margin and the repair runs again;
-on run 80's partition that took the tree stage from -0.287 to +0.198 ns. Before the port diodes at the outputs, the antenna
+The layouts that passed sign-off at both levels are run 83 (one clean ``make signoff`` of commit ab6b7ee) with the
+generic scripts described here, each level estimating with its own fitted RC, and before it run 80 (commit 7dc10ad,
+from run 79's clean placement), run 71 (commit 3e8996b) and run 67 (commit 8959901). After the setup repair of the
+clock tree and global route stages, ``remove_rebuffer_chains`` takes chains of three or more ``rebuffer`` cells off
+the paths within the stage's margin and the repair runs again; on run 80's partition that took the tree stage from
+-0.287 to +0.198 ns. Before the port diodes at the outputs, the antenna
 margin and the partitions' clock pin balance went in, the same scripts rebuilt run 66's databases and netlists of
 both levels byte for byte (``runs/generic_scripts.rst``).
 
@@ -421,7 +422,12 @@ The repair's own ``-ratio_margin`` acts on partial ratios only, which the kit do
 it a scan flop at 198.3 by the checker's count read 200.7 in the GDS. The views stage adds each pin's gate area and
 metal area inside the block to the LEF (``add_lef_antenna_values`` in ``views.tcl``), which ``write_abstract_lef``
 leaves out, and states no diffusion, because a driver or a port diode inside can join the pin through a higher metal
-only. The top places no diodes beside its gates on the partitions' pins.
+only. For the same reason it states a pin's gate area only where the pin's net stays at or below the pin's layer
+inside the block: OpenROAD's checker counts a stated gate as joined at the pin, and on run 80 it shared a top buffer's
+ratio with a partition gate that only Metal5 joined to the pin (171 by its count, 206.7 in the kit's deck,
+``runs/antenna_latency_layout.rst``). The top places no diodes beside its gates on the partitions' pins. Diodes beside
+every top gate on a net into a partition input were tried (run 81): they doubled those nets' fanout, and putting them
+back behind ``repair_design``'s fanout buffers left a buffer driving nothing, which stopped detailed routing.
 
 Run 52 built the partition with port diodes at its inputs only. With the top's own diodes beside all 1,264 partition
 pins, the top's global route after repair overflowed 16 times, and once with diodes only beside the 200 gates that the
@@ -431,6 +437,22 @@ Before run 69, on run 67, the deck passed the partition's GDS and found 3 gates 
 (``runs/antenna_clock_pins.rst``). Each has a port diode that legalization left 30 to 55 um away along the crowded
 east edge of the partition, joined by the router through Metal4. Keep room for such diodes beside their targets, and
 run ``make check-antenna`` on every layout that you hand off, because only the deck on the whole GDS covers them.
+
+Register latency across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hardened block's timing view gives its clock insertion only as the extremes of its tree (``min_clock_tree_path`` and
+``max_clock_tree_path``), and the tree builder balanced the top's registers to the partitions' clock pins with only
+part of it: on run 80's tree the top's ``clk_core`` registers arrived at 4.317 ns at slow and the partitions' at
+5.601 ns. Sign-off, which reads the partitions through their views, did not mind, but the port budgets count from the
+mean over all the block's registers, and flat timing against that mean missed hold by 0.424 ns at the frame outputs.
+The views stage now writes each clock pin's mean register latency at each corner (``DESIGN_CORNER.latency`` beside
+the Liberty files), and ``align_block_registers`` in the clock tree stage puts a clock buffer at each point where the
+paths to the earlier side's registers leave the later side's, until the two means lie within
+``cts_block_register_tolerance`` (50 ps) at slow. On run 83's top it took 13 buffers on the branch of the ``clk_core``
+registers and 4 on the partitions' ``clk_link`` pins, and flat hold against all registers met at +0.055 ns at slow and
++0.023 ns at fast. A pair of clocks aligned after it (``cts_aligned_clocks``) then needs as much more delay:
+``align_clock_latency`` takes up to 64 buffers and stops the stage if the clocks are still apart.
 
 Hold delay at the branch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,6 +641,6 @@ Not checked
 -----------
 
 Each level's fit rests on one routed database (runs 10 and 52). The corner factors 1.12 and 0.88 are taken from
-sign-off, not derived. The capacitance target of 90% of nets within 10% is missed at both levels (52.2% and 49.5% on
-run 67), and a density-aware fit reached 68.3% (``runs/rc_density_fit.rst``). The whole-GDS antenna check passes on
-the partition and fails at the top on run 67 (3 gates up to a ratio of 239.1, ``runs/antenna_clock_pins.rst``). 
+sign-off, not derived. The capacitance target of 90% of nets within 10% is missed at both levels (50.9% and 49.4% on
+run 83), and a density-aware fit reached 68.3% (``runs/rc_density_fit.rst``). The whole-GDS antenna check passes at
+both levels on run 83, with the partition's pin gates stated as above.

@@ -918,3 +918,45 @@ fill.
        PASS with ``--record`` at 478879b (31 checks, 248.67 mW) and with ``--release`` at c28dc20 (32 checks); own checks pass but the top's whole-GDS antenna (6
        gate shapes at 202.5), flat timing against all registers (-0.424 ns) and the capacitance correlation
        (``fault_fixes_layout.rst``, ``run80_oot_trigger_final.png``)
+   * - 81
+     - both
+     - top detailed route
+     - partition +0.211; top +0.546 at global route
+     - 0
+     - partition +0.032 / +0.002; top +0.167 / -0.007 at global route
+     - 0
+     - \-
+     - partition 571,505; top 376,504 at global route
+     - ``make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` in a fresh clone of commit cff82a5: a diode beside
+       every top gate on a net into a partition input, and the top's registers put at the partitions' register
+       latency. The top's first detailed route stopped on ``DRT-0222`` (``fanout10391`` left driving nothing after
+       its diodes were put back); the diodes were taken out again (``antenna_latency_layout.rst``)
+   * - 82
+     - both
+     - top views
+     - partition +0.196; top +0.636
+     - 0
+     - partition +0.078 / +0.045; top +0.179 / +0.056
+     - 0
+     - 0
+     - partition 572,955; top 379,387
+     - the same make in a fresh clone of commit b5c3263, whose partition LEF states no gate on the 90 pins that climb
+       above their layer inside. The partition's layout equals run 80's; its sign-off failed only ``rebuilt``, against
+       run 80's committed LEF, so the top's sign-off did not run in the make. Own checks: whole-GDS antenna 0
+       markers at both levels, flat timing passes against all registers (hold +0.055 / +0.023 ns). Its views were
+       committed as ab6b7ee
+   * - 83
+     - both
+     - sign-off
+     - partition +0.196; top +0.636
+     - 0
+     - partition +0.078 / +0.045; top +0.179 / +0.056
+     - 0
+     - 0
+     - partition 572,955; top 379,387
+     - the same make in a fresh clone of commit ab6b7ee, which commits run 82's views; its layouts equal run 82's
+       (same ``final.def`` checksums). Partition SIGNOFF PASS with ``--record`` (30 checks), top SIGNOFF PASS with
+       ``--record`` (31 checks, 248.97 mW); partition ``--release`` PASS on the same build (31 checks) and top ``--release`` PASS at e0e54ef
+       (32 checks).
+       Own checks pass but the capacitance correlation (50.9% / 49.4%): antenna 0 markers at both levels, flat hold
+       against all registers +0.055 / +0.023 ns (``antenna_latency_layout.rst``, ``run83_oot_trigger_final.png``)

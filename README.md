@@ -6,11 +6,11 @@ back under three velocity hypotheses, fits time against radius, votes, cancels g
 crossing and sends a 66-bit frame at a fixed latency. It is built as four hardened subsector partitions (`oot_subsector`,
 four 512 x 32 two-port SRAMs each) under a top (`oot_trigger`, one 256 x 48 single-port SRAM).
 
-![Routed top level of run 80: four partitions on the west, the PLL keep-out in the south-east](runs/run80_oot_trigger_final.png)
+![Routed top level of run 83: four partitions on the west, the PLL keep-out in the south-east](runs/run83_oot_trigger_final.png)
 
-**Status: both levels pass sign-off on run 80, a layout from a clean checkout of the RTL that mends four faults of
-the block signed off on run 71.** Each mend has a testbench case that fails on the RTL of commit 56c5164
-(`runs/fault_fixes_layout.rst`):
+**Status: both levels pass sign-off on run 83, one clean `make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`
+of commit ab6b7ee.** The layout carries the RTL that mends four faults of the block signed off on run 71, each with a
+testbench case that fails on the RTL of commit 56c5164 (`runs/fault_fixes_layout.rst`):
 
 - a `bc0` whose registered cycle is a phase 0 no longer holds the frame in flight for four cycles and drops the next;
 - the frame's station fault bit is kept with each crossing-buffer slot, from the enables and mask of the two core
@@ -20,31 +20,33 @@ the block signed off on run 71.** Each mend has a testbench case that fails on t
 - a control reset during a status clear no longer leaves part of the clear done, since the clear's control-domain
   registers are cleared synchronously.
 
-Run 79 is `make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6` in a fresh clone of commit a9beb79, which also
-keeps the partition at its frozen outline. Its partition stopped at global route at -0.496 ns, on paths that carried
-chains of rebuffer cells. Run 80 is the same make on the same build folder at commit 7dc10ad, whose clock tree and
-global route stages take such chains off and repair again; it reused run 79's synthesis and placement. The make was
-stopped at the top's ECO stage, and the rest of the build, the own checks and `signoff run` ran from clones of the
-commits that add run 80's views and figures (`runs/fault_fixes_layout.rst`):
+Its stage scripts also mend two own checks that run 80, the layout signed off before on the same RTL, missed
+(`runs/antenna_latency_layout.rst`):
 
-- partition: SIGNOFF PASS with `--record` at commit f703b16 (30 checks), then with `--release` at commit b552560,
-  which records its figures (31 checks): setup +0.196 ns, hold +0.045 ns, clock slew 70.4 ps at typical, 55.04 mW,
-  die 1,746.60 x 941.22 um, DRC and LVS clean, every bench run passing on both netlists;
-- top: SIGNOFF PASS with `--record` at commit 478879b, 31 checks (setup +0.777 ns, hold +0.051 ns, 248.67 mW with
-  its partitions, die 2,790 x 3,906 um), DRC and LVS clean; then SIGNOFF PASS with `--release` at commit c28dc20,
-  which records its figures (32 checks).
+- the partition's LEF states the gate behind a pin only where the pin's net stays at or below the pin's layer inside
+  the partition, so the top's antenna repair judges its own gates on the other pins by their own area, and the
+  whole-GDS antenna check passes at both levels;
+- the top's clock tree stage puts its registers within 50 ps of the partitions' register latency at slow, so flat
+  timing against the mean of all registers meets hold (+0.055 ns at slow, +0.023 ns at fast; run 80 missed by 0.424
+  ns at slow).
 
-The same build passed the scan simulation through both final netlists, the four-state power-up check, both levels'
-floorplan checks (with their bad cases failing as they must), the cell lists at every stage, the partition's
-whole-GDS antenna check, flat timing against the top's registers in every mode and corner, and the setup WNS gap and
-endpoint rule of the RC correlation (109 and 18 ps, no escape). CI (`bash .ci/run`, empty `HOME`) passed on commit
-f703b16, 11 steps. `make signoff` still ends in failure, because these own checks miss (`signoff/pending`):
+Run 83 is that make in a fresh clone, started at 06:24 UTC. Its hand-off views, committed in ab6b7ee, were written by
+run 82, a clean make of commit b5c3263 whose partition sign-off failed only `rebuilt` against run 80's views, and run
+83 built them equal (`runs/antenna_latency_layout.rst`):
 
-- the top's whole-GDS antenna check: six gate shapes of one buffer's input at ratio 202.5 against 200;
-- flat timing against the mean of all registers, the partitions' included: hold misses by 0.424 ns at slow and 0.194
-  ns at fast at the frame outputs (sign-off and the hand-off constraints count from the top's registers, and pass);
-- capacitance estimates within 10% of extraction on 50.9% (partition) and 50.0% (top) of the nets over 100 um,
-  against 90%.
+- partition: SIGNOFF PASS with `--record`, 30 checks: setup +0.196 ns, hold +0.045 ns, clock slew 70.4 ps at typical,
+  55.04 mW, die 1,746.60 x 941.22 um, DRC and LVS clean, every bench run passing on both netlists; then SIGNOFF PASS
+  with `--release` on the same build at commit ab6b7ee, 31 checks;
+- top: SIGNOFF PASS with `--record`, 31 checks: setup +0.636 ns, hold +0.056 ns, 248.97 mW with its partitions, die
+  2,790 x 3,906 um, DRC and LVS clean; then SIGNOFF PASS with `--release` on
+  the same build at commit e0e54ef, which records its figures (32 checks).
+
+The same make passed its own checks: scan through both final netlists, the four-state power-up check, both levels'
+floorplan checks (with their bad cases failing as they must), the cell lists at every stage, the whole-GDS antenna
+check at both levels (0 markers), flat timing against the top's and against all registers in every mode and corner,
+and the setup WNS gap and endpoint rule of the RC correlation (109 and 61 ps, no escape). CI (`bash .ci/run`, empty `HOME`) passed on commit ab6b7ee, 11 steps. `make signoff`
+still ends in failure on one own check (`signoff/pending`): capacitance estimates within 10% of extraction on 50.9%
+(partition) and 49.4% (top) of the nets over 100 um, against 90%.
 
 The ring monitor's stop finding leaves one known gap: the last two words that a link takes before its clock stops
 reach the ring only when the clock runs again, so the core can read those two slots, holding the previous lap's
@@ -65,15 +67,15 @@ design, Outline): die 2,790 x 3,906 um (10.90 mm2), partition 1,746.60 x 941.22 
 | channels between partitions | at most 25 um | 25 um | top floorplan, commit 3c5c6fb |
 | gap to the PLL keep-out | at least 80 um | 83.4 um | top floorplan, commit 3c5c6fb |
 | outline | 1.4 W tall, keep-out W/3 | 2,790 x 3,906 um, keep-out 930 um; partition 1,746.60 x 941.22 um | top floorplan, commit c4cc7b5 |
-| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.196 ns, top +0.777 ns (sign-off); flat +0.196 ns | run 80 |
-| hold at slow and fast | WNS >= 0 | partition +0.045 ns, top +0.051 ns (sign-off); flat +0.045 ns against the top's registers, -0.424 ns against all registers | run 80 (`runs/fault_fixes_layout.rst`) |
-| clock slew | at most 150 ps | partition 70.4 ps at typical; top passes sign-off's clocks check | run 80 |
-| static IR drop | 1.5% a level | partition 0.049%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 80 |
-| DRC and LVS | clean, no waiver | clean at both levels | run 80 |
-| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.9%, top 50.0% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 80, `runs/rc_density_fit.rst` |
-| estimates within 150 ps of extracted setup WNS | 150 ps | partition 109 ps, top 18 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 80 (`correlate.tcl`) |
-| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | partition passes, 0 markers; top fails on 6 gate shapes of one buffer at 202.5 (run 71: both levels 0 markers) | run 80 |
-| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--release` | run 80, commit 7dc10ad (views at 478879b, figures at c28dc20); earlier run 71 |
+| setup at slow, 1.08 V, 125 C | WNS >= 0 | partition +0.196 ns, top +0.636 ns (sign-off); flat +0.196 ns | run 83 |
+| hold at slow and fast | WNS >= 0 | partition +0.045 ns, top +0.056 ns (sign-off); flat +0.045 ns against the top's registers, +0.023 ns against all registers | run 83 (`runs/antenna_latency_layout.rst`) |
+| clock slew | at most 150 ps | partition 70.4 ps at typical; top passes sign-off's clocks check | run 83 |
+| static IR drop | 1.5% a level | partition 0.049%; top passes sign-off's ir check (partitions at their own run's power, an estimate) | run 83 |
+| DRC and LVS | clean, no waiver | clean at both levels | run 83 |
+| estimates within 10% of extracted capacitance | 90% of nets over 100 um | partition 50.9%, top 49.4% (each with its own fitted RC); 68.3% of held-out partition nets with a density-aware fit | run 83, `runs/rc_density_fit.rst` |
+| estimates within 150 ps of extracted setup WNS | 150 ps | partition 109 ps, top 61 ps (fitted RC); no endpoint that met the clock tree's or global route's margin fails after extraction | run 83 (`correlate.tcl`) |
+| antennas, whole GDS with the partitions | ratio at most 200 (kit's rule, diode counted per layer) | both levels pass, 0 markers (run 80: the top failed on 6 gate shapes of one buffer at 206.7) | run 83 |
+| sign-off | SIGNOFF PASS at both levels | partition and top SIGNOFF PASS with `--record` in one make, then with `--release` on the same build | run 83, commit ab6b7ee; earlier runs 80 and 71 |
 
 Figures before routing use placement or global-route parasitics and the kit's SRAM views.
 
@@ -81,14 +83,14 @@ Figures before routing use placement or global-route parasitics and the kit's SR
 
 | criterion | state |
 |---|---|
-| one clean build passes sign-off at both levels | met by run 80: a fresh clone of commit a9beb79 through placement (run 79), then the stages from the clock tree on at commit 7dc10ad, which changed only those stages' scripts; SIGNOFF PASS with `--release` at both levels. Run 71 (commit 3e8996b) passed with `--release` at both levels on the RTL before the mends |
-| item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 80 at both levels |
+| one clean build passes sign-off at both levels | met by run 83: one `make -k -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6` in a fresh clone of commit ab6b7ee, SIGNOFF PASS at both levels, and with `--release` on the same build at commits ab6b7ee (partition) and e0e54ef (top). Runs 80 (commit 7dc10ad, joined to run 79's placement) and 71 (commit 3e8996b) passed with `--release` at both levels before |
+| item 7, cell lists and hold fixing | met: the cell-list check passed on every stage of run 83 at both levels |
 | item 8, per-layer RC fitted to this block's extraction | met: each level estimates with its own fit |
-| item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 50.9% and 50.0% on run 80 (listed in `signoff/pending`) |
-| item 8, estimates within 150 ps of extracted setup WNS | met: 109 and 18 ps on run 80 |
+| item 8, estimates within 10% of extracted capacitance on 90% of nets | not met: 50.9% and 49.4% on run 83 (listed in `signoff/pending`) |
+| item 8, estimates within 150 ps of extracted setup WNS | met: 109 and 61 ps on run 83 |
 | item 8, fixed stage margins with their correlation data | met: 0.3, 0.2 and 0.2 ns, `doc/next_block.rst` |
-| item 8, no endpoint that met its margin fails sign-off | met: no escape at either level on run 80 |
-| hand-over of layouts, abstract, timing model, set-up and stage scripts | met: run 80's views and hand-off constraints built and committed; the stage scripts name nothing of this block (`make check-generic` passes at commit c28dc20, `runs/generic_scripts.rst`) |
+| item 8, no endpoint that met its margin fails sign-off | met: no escape at either level on run 83 |
+| hand-over of layouts, abstract, timing model, set-up and stage scripts | met: run 83's views and hand-off constraints built and committed; the stage scripts name nothing of this block (`make check-generic` passes on the stage scripts of commit ab6b7ee, `runs/generic_scripts.rst`) |
 
 ## Using the repository
 
